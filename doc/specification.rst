@@ -113,6 +113,14 @@ a + k is updated:
   word is written back.
 
 The window word of instant a is final once record a has been added.
+
+Each read-modify-write takes six core_clk cycles and each plain write three,
+so a record takes 28 cycles when the tracker does not hold the macro, and
+126 channels take 3,528 of the 4,800 core_clk cycles of an instant.
+The read word is registered in the prefilter before the adder, and each
+window macro has its own write-data register, because the three macros lie
+up to 2.4 mm apart in the middle strip (run 05 missed setup by 0.84 ns on
+the unregistered path).
 The filtered sample is ``w[a] = sum over k of term_k(x[a - k])``, so the
 filter's gain is 8 and its group delay two instants.
 The largest magnitude is 2,048 x 288 / 32 = 18,432, so a 16-bit word never

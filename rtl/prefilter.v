@@ -26,6 +26,8 @@ module prefilter (
     localparam READ  = 3'd3;
     localparam WAIT  = 3'd4;
     localparam DATA  = 3'd5;
+    localparam LOAD  = 3'd6;
+    localparam COPY  = 3'd7;
 
     reg [2:0]  state;
     reg [2:0]  tap;
@@ -36,6 +38,8 @@ module prefilter (
     reg [4:0]  row;
     reg [3:0]  instant;
     reg [63:0] sum_q;
+    reg [63:0] read_q;
+    reg [191:0] din_q;
     reg        done_q;
     reg        trk_req_d1;
     reg [1:0]  trk_bank_d1;
@@ -83,7 +87,7 @@ module prefilter (
             assign win_wen[m]          = pf_hit && (state == WRITE);
             assign win_ren[m]          = trk_hit || (pf_hit && (state == READ));
             assign win_addr[9*m+8:9*m] = trk_hit ? trk_win_addr : pf_addr;
-            assign win_din[64*m+63:64*m] = sum_q;
+            assign win_din[64*m+63:64*m] = din_q[64*m+63:64*m];
         end
     endgenerate
 
@@ -95,7 +99,7 @@ module prefilter (
 
     assign trk_win_data = read_word;
 
-    wire [63:0] addend = (state == DATA) ? read_word : 64'd0;
+    wire [63:0] addend = (state == DATA) ? read_q : 64'd0;
 
     // tap sequencer: tap 4 is written first, then taps 0 to 3
     always @(posedge clk or negedge dp_rst_n) begin
@@ -113,7 +117,7 @@ module prefilter (
                     end
                 end
                 SUM: begin
-                    state <= WRITE;
+                    state <= COPY;
                 end
                 WRITE: begin
                     if (issue) begin
@@ -132,7 +136,13 @@ module prefilter (
                     end
                 end
                 WAIT: begin
+                    state <= LOAD;
+                end
+                LOAD: begin
                     state <= DATA;
+                end
+                DATA: begin
+                    state <= COPY;
                 end
                 default: begin
                     state <= WRITE;
@@ -159,7 +169,25 @@ module prefilter (
             sum_q[47:32] <= addend[47:32] + term_now[47:32];
             sum_q[63:48] <= addend[63:48] + term_now[63:48];
         end
+
+        // the window macros lie up to 2.4 mm apart, and the read word takes
+        // its own cycle to cross to the adder
+        if (state == LOAD) begin
+            read_q <= read_word;
+        end
     end
+
+    // write data, one copy beside each window macro
+    genvar n;
+    generate
+        for (n = 0; n < 3; n = n + 1) begin : g_write_data
+            always @(posedge clk) begin
+                if (state == COPY && bank == n) begin
+                    din_q[64*n+63:64*n] <= sum_q;
+                end
+            end
+        end
+    endgenerate
 
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
