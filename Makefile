@@ -107,6 +107,6 @@ ci:
 	scripts/ci_checks
 
 # everything from the RTL to the sealed GDS, then the sign-off and the
-# project's own checks; hours on this machine
+# project's own checks; hours on this machine (RECORD=1 renews runs/signoff.csv)
 signoff: $(RESULTS)/$(DESIGN).gds
-	scripts/signoff_checks
+	SIGNOFF_FLAGS="$(if $(RECORD),--record)" scripts/signoff_checks

@@ -52,10 +52,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 8680
 export SYNTH_CANONICALIZE_TCL = $(HORSEFLY_FLOW)/synth_keep.tcl
 
 # floorplan, in um; the outline follows the measured area at RTL freeze
+# (cells after the tree and repair, and macros, 52% of the core)
 export DIE_WIDTH := 3220
-export DIE_HEIGHT := 2130
+export DIE_HEIGHT := 2088
 export CORE_WIDTH := 2500
-export CORE_HEIGHT := 1410
+export CORE_HEIGHT := 1368
+# the middle macro strip's south edge above the core's
+export WINDOW_STRIP_Y := 408
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA := $(shell python3 -c 'import sys; w, h, cw, ch = map(float, sys.argv[1:]); x, y = (w - cw) / 2, (h - ch) / 2; print(x, y, x + cw, y + ch)' $(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_WIDTH) $(CORE_HEIGHT))
 
@@ -81,11 +84,17 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HORSEFLY_FLOW)/place_report.tcl
 # timing repair
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
+# sign-off extraction reads more wire than the flow's estimates (run 05 had
+# 40 slew and 7 capacitance misses that the flow did not see)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # clock tree; the SDC is read again once the tree is built
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# at 100 um the trunk to a far sink passed 14 buffers of about 0.11 ns,
+# each driving only 0.04 pF of wire and pins (run 05)
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HORSEFLY_FLOW)/post_cts.tcl
 export HORSEFLY_SDC = $(SDC_FILE)

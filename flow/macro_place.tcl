@@ -8,7 +8,7 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 
 set channel 40.0
 set halo 40.0
-set window_strip_y 450.0
+set window_strip_y $::env(WINDOW_STRIP_Y)
 set site_width 0.48
 
 # find the macros by master and instance name

@@ -7,6 +7,10 @@ patience = 3
 results = "build/flow/results/ihp-sg13g2/horsefly_rx/base"
 odb = "build/flow/results/ihp-sg13g2/horsefly_rx/base/6_final.odb"
 
+# the extra rules take over an hour on this die; a release leaves them out too
+[decks]
+extra_rules = false
+
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$odb"
