@@ -389,3 +389,200 @@ control-logic bar; the survivors and why no run can reach them are listed
 in ``signoff/pending``.
 All runs together cover 99.4% of the RTL's lines and 97.3% of its branches
 (sign-off coverage check, commit 0d84995); it runs in CI.
+
+Electromigration and utilization checks
+---------------------------------------
+
+``scripts/check_em IR DATABASE TECH.lef`` holds every wire and via of VDD
+and VSS to the power-grid rule of the specification, 1.25 times the current
+against 60% of the technology LEF's DCCURRENTDENSITY.
+It reads the current files of the sign-off tool's ir check
+(``IR/VDD.current.csv`` and ``IR/VSS.current.csv``, which
+``scripts/signoff_checks`` takes from ``build/signoff/horsefly_rx/ir``), the
+database that check read, and the limits of the LEF.
+Each row of a current file is one resistor of PSM's grid model with its
+current in amperes.
+A row with both ends on one layer is a wire segment, and a row joining two
+adjacent layers is a via.
+
+The width of a wire segment comes from the net's shapes on its layer in the
+database: the special wires, the metal of the via arrays, the pin shapes of
+cells, macros and pads, and the ports (the ir check turns the ports into
+wires).
+A segment is measured across its main direction, as PSM does, and takes the
+widest shape that holds all of it.
+A segment that no single shape holds, such as one from a follow-pin into a
+cell's pin, is cut where it enters or leaves a shape and takes the width of
+its narrowest piece.
+The segment passes when 1.25 x I is at most 0.6 x DCCURRENTDENSITY x width.
+
+A via row stands for anything from one cut to a whole array.
+PSM (``src/psm/src/ir_network.cpp`` and ``connection.cpp`` of OpenROAD)
+models an array that is smaller than the node pitch of its layers (ten
+routing pitches, at most 10 um) as one resistor with all of its cuts, and a
+larger array as one resistor per cut.
+It then merges the nodes of a shape that lie within half the node pitch of
+each other and joins the resistors between the same two nodes, adding their
+cuts, so a row's ends move by up to half the node pitch (2.1 to 5 um) from
+its cuts.
+The numbers of run 05 show the same: its 5,833 Via1 arrays of 24 and 36 cuts
+(144,984 cuts) give 105,227 rows, each 5 x 5 TopVia2 array at a strap
+crossing gives four or six rows, and each 6 x 6 Via4 array on a macro pin
+gives one.
+The check therefore gives each via row to the arrays of its cut layer that
+lie within that reach of both of its ends, adds up the currents of the rows
+of an array, and holds the sum against all of the array's cuts.
+The array passes when 1.25 x the summed current is at most
+0.6 x DCCURRENTDENSITY x cuts.
+Arrays close enough to share a row are taken as one.
+The kit's DCCURRENTDENSITY of a cut layer is read as mA per cut.
+Adding the rows assumes that the cuts of an array share its current evenly.
+Taken instead as a single cut each, no via row of run 05 reaches 0.72 of its
+limit (Via4).
+
+The check prints the worst element of each layer and every element over the
+limit, and exits with 1 if there is one.
+It exits with 2, and judges nothing, when an input is missing or cannot be
+read:
+
+* a missing current file, or one without rows or with a header other than
+  PSM's
+* a layer that is no routing layer of the database, or a layer without
+  DCCURRENTDENSITY in the LEF
+* a wire row that lies on no shape of its net, or a via row that lies at no
+  array of its cut layer
+* a row count other than the number of resistors in PSM's log beside the
+  current file
+
+Run 05 (``build/run05``) passes, with 1,907,734 rows checked as 1,642,201 wire
+segments and 40,452 via arrays in about a minute:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - DC limit
+     - elements
+     - worst ratio
+     - current
+     - width or cuts
+   * - Metal1
+     - 1 mA/um
+     - 1,513,890
+     - 0.705
+     - 94.7 uA
+     - 0.28 um
+   * - Via1
+     - 0.4 mA a cut
+     - 5,833
+     - 0.022
+     - 100 uA
+     - 24
+   * - Metal2
+     - 2 mA/um
+     - 18,343
+     - 0.075
+     - 20.9 uA
+     - 0.29 um
+   * - Via2
+     - 0.4 mA a cut
+     - 5,833
+     - 0.022
+     - 100 uA
+     - 24
+   * - Metal3
+     - 2 mA/um
+     - 24,734
+     - 0.084
+     - 1.46 mA
+     - 18 um
+   * - Via3
+     - 0.4 mA a cut
+     - 5,833
+     - 0.022
+     - 100 uA
+     - 24
+   * - Metal4
+     - 2 mA/um
+     - 27,733
+     - 0.084
+     - 1.28 mA
+     - 15.8 um
+   * - Via4
+     - 0.4 mA a cut
+     - 14,953
+     - 0.022
+     - 100 uA
+     - 24
+   * - Metal5
+     - 2 mA/um
+     - 37,051
+     - 0.084
+     - 1.46 mA
+     - 18 um
+   * - TopVia1
+     - 1.4 mA a cut
+     - 6,897
+     - 0.028
+     - 112 uA
+     - 6
+   * - TopMetal1
+     - 15 mA/um
+     - 10,300
+     - 0.043
+     - 4.62 mA
+     - 15 um
+   * - TopVia2
+     - 10 mA a cut
+     - 1,103
+     - 0.020
+     - 4.08 mA
+     - 42
+   * - TopMetal2
+     - 16 mA/um
+     - 10,150
+     - 0.040
+     - 4.08 mA
+     - 13.33 um
+
+The worst Metal1 element is a row that PSM, after merging nodes, runs from
+the VSS follow-pin at the core's east edge through the pin of a decap, so
+it is judged at the pin's 0.28 um.
+Along the 0.44 um follow-pin the same current would reach 0.45.
+The plain follow-pins reach 0.68 where they join the via stacks of the east
+ring.
+The worst Metal3 to Metal5 elements lie in the VDD rail of the pad ring on
+the west side, which is made of the pads' own pin shapes.
+With every current scaled by 1.5 the check fails with 12 Metal1 elements
+over the limit, the worst at 1.057.
+
+``scripts/check_utilization DATABASE [--target 52] [--band 51.0 53.0]``
+computes the core utilization of a database.
+The cell area is the area of every standard cell that is not CORE SPACER
+(which leaves out the fill cells and the decaps that the flow inserts with
+them), so clock-tree, repair, hold, tie and antenna cells all count.
+The macros add their full outline, and the pads, bond pads and pad fillers
+are left out.
+The core area is the core of the database, as the floorplan set it.
+The check passes within the band and also fails on a counted cell that is
+unplaced or lies outside the core.
+Run 05 reads 691,573 um2 of 42,319 cells and 1,060,054 um2 of eight macros
+over a 2,499.84 x 1,406.16 um core (3,515,175 um2), which is 49.83%, the
+figure of the sign-off report, and fails the 51.0 to 53.0% band.
+It passes with ``--band 49.0 51.0``.
+
+``tests/checks/run.sh`` runs both checks in about ten seconds on two small
+databases that it builds with OpenROAD.
+The first is a grid of Metal1 follow-pins, via stacks to TopMetal1 straps and
+TopMetal2 straps over eight cells, with current files from PSM itself, and
+the second holds four cells, a fill cell, a decap, a 64 x 64 SRAM and a pad.
+``scripts/check_em`` must pass on the grid as built and fail with 1 on the
+currents scaled by three and on an added follow-pin row of 232.3 uA, which
+must read 1.100.
+It must exit with 2 on a segment off the grid, a via row away from every
+array, an unknown layer, an empty current file and a missing one.
+``scripts/check_utilization`` must read 46.45% (83.46 um2 of cells and
+50,489.13 um2 of SRAM over a 960 x 113.4 um core), fail the default band and
+pass a band around that figure.
+The script fails when a tool or a kit file is missing, since it then cannot
+build the databases.

@@ -1,0 +1,98 @@
+#!/bin/sh
+# scripts/check_em and scripts/check_utilization, each on a small database
+# built here, must pass as built and fail on a spoiled copy
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/tests/checks
+out=${1:-$root/build/checks}
+lef=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+status=0
+rm -rf "$out"
+mkdir -p "$out"
+
+expect() {
+    want=$1
+    name=$2
+    shift 2
+    "$@" > "$out/$name.log" 2>&1
+    got=$?
+    if [ $got -eq $want ]; then
+        echo "checks: $name exits $got as it should"
+    else
+        echo "checks: $name FAILED, exits $got where $want was expected, see $out/$name.log"
+        status=1
+    fi
+}
+
+holds() {
+    name=$1
+    text=$2
+    if ! grep -q -- "$text" "$out/$name.log"; then
+        echo "checks: $name FAILED, no '$text' in $out/$name.log"
+        status=1
+    fi
+}
+
+# a grid of follow-pins, stacked via arrays and top straps over eight cells,
+# with the current files of PSM
+cd "$root"
+if ! CHECKS_OUT=$out openroad -no_splash -no_init -exit $here/grid.tcl > $out/grid.log 2>&1 \
+        || ! CHECKS_OUT=$out openroad -no_splash -no_init -exit $here/floor.tcl > $out/floor.log 2>&1; then
+    echo "checks: FAILED, the test databases were not built, see $out/grid.log and $out/floor.log"
+    exit 1
+fi
+
+spoil() {
+    rm -rf "$out/$1"
+    cp -r "$out/ir" "$out/$1"
+}
+
+expect 0 em_as_built scripts/check_em $out/ir $out/grid.odb $lef
+holds em_as_built "check_em: passed"
+
+spoil scaled
+for net in VDD VSS; do
+    awk -F, 'NR == 1 { print; next } { printf "%s,%s,%s,%s,%s,%s,%.3e\n", $1, $2, $3, $4, $5, $6, 3 * $7 }' \
+        $out/ir/$net.current.csv > $out/scaled/$net.current.csv
+done
+expect 1 em_scaled scripts/check_em $out/scaled $out/grid.odb $lef
+holds em_scaled "^MISS"
+
+# 232.3 uA along a 0.44 um VDD follow-pin: 1.25 x 232.3 uA / (0.6 x 1 mA/um x 0.44 um) = 1.100
+spoil rail
+echo "Metal1,44.0000,15.1200,Metal1,50.0000,15.1200,2.323e-04" >> $out/rail/VDD.current.csv
+expect 1 em_rail scripts/check_em $out/rail $out/grid.odb $lef
+holds em_rail "Metal1 wire (44.0000 15.1200)-(50.0000 15.1200): 2.323e-04 A in 0.440 um, ratio 1.100"
+
+spoil stray
+echo "Metal1,5.0000,5.0000,Metal1,6.0000,5.0000,1.000e-06" >> $out/stray/VSS.current.csv
+expect 2 em_stray_segment scripts/check_em $out/stray $out/grid.odb $lef
+holds em_stray_segment "lies on no supply shape"
+
+spoil via
+echo "Metal1,48.0000,15.1200,Metal2,48.0000,15.1200,1.000e-06" >> $out/via/VDD.current.csv
+expect 2 em_stray_via scripts/check_em $out/via $out/grid.odb $lef
+holds em_stray_via "lies at no array of Via1"
+
+spoil layer
+sed -i '2s/^Metal1,\(.*\),Metal1,/Metal9,\1,Metal9,/' $out/layer/VDD.current.csv
+expect 2 em_unknown_layer scripts/check_em $out/layer $out/grid.odb $lef
+
+spoil empty
+head -n 1 $out/ir/VSS.current.csv > $out/empty/VSS.current.csv
+expect 2 em_empty scripts/check_em $out/empty $out/grid.odb $lef
+
+spoil missing
+rm $out/missing/VSS.current.csv
+expect 2 em_missing scripts/check_em $out/missing $out/grid.odb $lef
+
+# cells 83.46 um2 (inv_1, buf_8, dfrbpq_1, antennanp) and the 64x64 SRAM
+# 50,489.13 um2 over a 960 x 113.4 um core is 46.45%, with fill_2, decap_4
+# and a pad left out
+expect 1 utilization_default scripts/check_utilization $out/floor.odb
+holds utilization_default "46.45% is outside 51.0 to 53.0%"
+expect 0 utilization_band scripts/check_utilization $out/floor.odb --target 46.5 --band 46.0 47.0
+holds utilization_band "check_utilization: passed, 46.45% of the core"
+
+[ $status -eq 0 ] && echo "checks: all passed" || echo "checks: FAILED"
+exit $status
