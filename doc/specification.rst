@@ -611,26 +611,34 @@ corner to about 1.9 ns.
 Floorplan
 ---------
 
-The core is 2.50 mm wide and 1.41 mm tall in the first estimate (0.77 mm2
-of cells after tree and repair and 1.06 mm2 of macros at 52% utilization).
-The die adds about 0.36 mm per side for the seal ring, bond pads, 180 um pads
-and the core ring.
-The outline is fixed from the measured area at RTL freeze.
+The RTL was frozen at commit 86bc4a6 (see RTL freeze below), and the outline
+was then fixed from the measured area.
+On the first estimate's core of 2.50 x 1.41 mm, the RTL of that commit gave
+713,431 um2 of cells after the clock trees and timing repair and
+1,060,054 um2 of macros, 50.45% of the core (run 06, at the tree).
+At 52% the core needs 3.41 mm2.
+Its width is held at 2.50 mm by the macro strips (three 784.48 um macros and
+two 40 um channels), so the core is 2.50 mm wide and 1.368 mm tall (361 rows),
+and the die is 3.22 mm by 2.088 mm (6.72 mm2).
+The die adds 0.36 mm per side for the seal ring, bond pads, 180 um pads and
+the core ring.
+The 42 um come out of the south band, which held 26% of its free area in
+cells against 40% in the middle band.
 
 .. list-table::
    :header-rows: 1
 
    * - region (from the core's south edge)
      - contents
-   * - 1.218 to 1.41 mm, R0, pins facing south
+   * - 1.173 to 1.365 mm, R0, pins facing south
      - u_survivor0, u_context, u_survivor1, flush with the core's north edge
-   * - 0.642 to 1.218 mm
+   * - 0.599 to 1.173 mm
      - tracker and prefilter above the window pins, lanes and references
        across the middle, add-compare-select, traceback and differential
        detector below the north strip, SPI target below its pads
-   * - 0.45 to 0.642 mm, MX, pins facing north
+   * - 0.408 to 0.599 mm, MX, pins facing north
      - u_window0, u_window1, u_window2
-   * - 0 to 0.45 mm
+   * - 0 to 0.408 mm
      - board port in and ingress FIFO beside the rx pads (west),
        u_softbit0..1, egress FIFO and serializer beside the sb pads (east),
        port_clk pad and its tree between them
@@ -698,3 +706,13 @@ Four lanes come out barely larger than three because their products never
 straddle a branch boundary.
 An earlier count, before the decoder rewrite of commit d4a8a96, had put
 three lanes ahead by 135 cells (31,401 against 31,266).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 86bc4a6, the prefilter's read and write-data
+registers being its last change.
+The flow's synthesis of that RTL has 41,039 cells, of which 8,909 are
+buffers, so 32,130 without buffers.
+Any later RTL change needs a reason from a report, a review or a failing
+test, and is listed here with that reason.
