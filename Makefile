@@ -83,13 +83,15 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-# seal ring added in the design's own top cell, around the whole die
 KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-DIE = $(shell sed -n 's/^export DIE_\(WIDTH\|HEIGHT\) *:\?= *//p' flow/config.mk)
 
-$(RESULTS)/$(DESIGN).gds: $(RESULTS)/6_final.gds
-	KLAYOUT_PATH=$(KLAYOUT_TECH) PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
-	    -rd input=$< -rd output=$@ -rd width=$(word 1,$(DIE)) -rd height=$(word 2,$(DIE))
+$(STAMPS)/gds.sha: FORCE
+	@scripts/stamp $@ scripts/gds_fill.py
+
+# seal ring and fill in the design's own top cell, written once
+$(RESULTS)/$(DESIGN).gds: $(RESULTS)/6_final.gds $(STAMPS)/gds.sha
+	KLAYOUT_PATH=$(KLAYOUT_TECH) PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r scripts/gds_fill.py \
+	    -rd input=$< -rd output=$@ -rd threads=4
 
 flow-ci: $(RESULTS)/3_3_place_gp.odb
 	$(CHECK_ENV) ./scripts/flow_checks $(RESULTS)/3_3_place_gp.odb

@@ -12,7 +12,8 @@ floorplan regions and the modes in ``specification.rst``.
 Die and core
 ------------
 
-The core is 2.50 mm wide and 1.41 mm tall.
+The core is 2.50 mm wide and 1.368 mm tall, fixed at RTL freeze from 52%
+utilization (``specification.rst``, Floorplan).
 Each side adds 0.36 mm:
 
 .. list-table::
@@ -29,7 +30,7 @@ Each side adds 0.36 mm:
    * - core ring and its clearance
      - 40 um
 
-The die is therefore 3.22 mm by 2.13 mm.
+The die is therefore 3.22 mm by 2.088 mm.
 These four numbers are set once, as DIE_WIDTH, DIE_HEIGHT, CORE_WIDTH and
 CORE_HEIGHT in ``flow/config.mk``, and DIE_AREA and CORE_AREA are derived
 from them with the core centred.
@@ -96,12 +97,12 @@ specification's regions require:
    * - strip (from the core's south edge)
      - macros, west to east
      - orientation
-   * - 1.218 to 1.41 mm, flush with the north edge
+   * - 1.173 to 1.365 mm, flush with the north edge
      - u_survivor0, u_context, u_survivor1
      - R0, pins facing south
-   * - 0.45 to 0.642 mm
+   * - 0.408 to 0.599 mm
      - u_window0, u_window1, u_window2
-     - MX, pins facing north
+     - R0, pins facing south
    * - 0 to 0.19 mm, east end of the south band
      - u_softbit0, u_softbit1
      - MX, pins facing north
@@ -405,7 +406,7 @@ The top-level ``Makefile`` drives ORFS with the work area in
      - ``4_cts.odb``, ``5_1_grt.odb``, ``5_route.odb``
    * - ``make gds``
      - ``6_final.odb`` and ``6_final.gds``, then ``horsefly_rx.gds`` with
-       the kit's seal ring (``sealring.py``) around the die
+       the kit's seal ring and fill (``scripts/gds_fill.py``)
    * - ``make flow-ci``
      - the flow through global placement and ``scripts/flow_checks``
    * - ``make check-floorplan``
@@ -451,3 +452,187 @@ Runs
 
 Every run of the flow that decided something is recorded in ``runs/``, with
 its figures, pictures and report lines.
+
+Fill
+----
+
+The GDS that is signed off, ``horsefly_rx.gds``, is written once by
+``scripts/gds_fill.py``, a KLayout script that reads the flow's
+``6_final.gds``, adds the kit's seal ring and the fill for every layer with a
+density rule, and writes the result.
+Seal ring and fill are placed in the design's own top cell.
+The die is taken from the boundary shape that the flow streams (189/4), so a
+new outline needs no edit:
+
+.. code-block:: sh
+
+   KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 \
+       klayout -n sg13g2 -zz -r scripts/gds_fill.py \
+       -rd input=6_final.gds -rd output=horsefly_rx.gds -rd threads=4
+
+The seal ring is the ``sealring`` PCell of the kit's SG13_dev library.
+Its parameter ``l`` runs along x and ``w`` along y, while the kit's
+``sealring.py`` passes the width as ``w``, so on a die that is not square it
+draws the ring turned by 90 degrees (run 05's GDS has a ring of 2130 um by
+3220 um on the 3220 um by 2130 um die).
+The fill script gives ``l`` the die's width and stops if the ring's boundary
+is not the die.
+
+Fill is drawn on the filler datatype of each layer (Activ 1/22, GatPoly 5/22,
+Metal1 8/22 and so on) as plain boxes in the top cell.
+It stays clear of the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - kept away from
+     - by
+   * - Activ, GatPoly
+     - the outline of every cell, I/O cell and memory, and any device layer
+       outside them
+     - 1.1 um
+   * - Activ, GatPoly
+     - bond pads (dfpad), as Pad.d1R recommends
+     - 11.2 um
+   * - Metal1 to Metal5
+     - drawn metal and pins, and the outline of each cell that draws the same
+       layer
+     - 0.5 um
+   * - TopMetal1, TopMetal2
+     - as Metal1 to Metal5
+     - 3.5 um
+   * - every metal
+     - bond pads
+     - 5 um
+   * - all
+     - the inner edge of the seal ring
+     - 6 um
+
+The outline rule keeps metal fill out of the memories on Metal1 to Metal4,
+which their obstructions cover, out of the I/O cells on every metal, and out
+of the standard cells on Metal1.
+Metal2 to Metal5 are filled over the standard cells, between the wires.
+The nofill layers (x/23) and NoMetFiller are honoured, and a nofill shape on
+Activ or GatPoly keeps both out.
+
+Tiles are squares and bars, the largest first, each pass filling what the
+earlier ones left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - tiles
+     - gap
+   * - Activ and GatPoly
+     - 4.6 um squares, then 2.0 um and 1.2 um squares
+     - 0.6 um, 0.8 um between passes
+   * - Metal1 to Metal3
+     - 4.6 um squares, then bars of 1.0 um by 2.0 um each way and 1.0 um
+       squares
+     - 1.2 um for the squares, 0.5 um for the rest
+   * - Metal4, Metal5
+     - as Metal1 to Metal3
+     - 2.0 um for the squares, 0.5 um for the rest
+   * - TopMetal1, TopMetal2
+     - 8 um squares, then 5 um squares
+     - 3.5 um, 3.0 um
+
+Activ and GatPoly tiles alternate on a checkerboard fixed to the die's
+corner, so no GatPoly tile lies over an Activ tile.
+Metal tiles are placed per free polygon to fit the gaps between wires.
+Two free polygons can touch at a corner, so their tiles can come closer than
+the gap; both tiles of such a pair are dropped.
+All fill lies on the 5 nm grid.
+Metal4 and Metal5 get the sparser squares because the I/O cells and memories
+already cover them densely: with 1.2 um gaps Metal5 reached 59.6%, against a
+maximum of 60%.
+
+After the fill, the script measures each layer as the kit's density deck
+does, over the die and in windows of 800 um stepped by 400 um, with extra
+windows along the top and right edges, from areas on 20 um pixels.
+The limits are read from the kit's rule file.
+If any is missed, it prints a MISS line for each, writes no GDS and exits
+with 1.
+The fill is floating and exists in the GDS alone, so the parasitics of the
+sign-off, which are extracted from the database, do not include it.
+
+On run 05 the kit's density deck (``density.drc``) reports, before fill (seal
+ring only) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - before
+     - after
+     - limits
+     - windows after (script)
+   * - Activ
+     - 33.05%
+     - 39.34%
+     - 35 to 55%, windows 25 to 65%
+     - 35.9 to 45.1%
+   * - GatPoly
+     - 12.70%
+     - 18.98%
+     - at least 15%
+     -
+   * - Metal1
+     - 33.68%
+     - 45.24%
+     - 35 to 60%, windows 25 to 75%
+     - 42.7 to 49.0%
+   * - Metal2
+     - 15.78%
+     - 42.13%
+     - as Metal1
+     - 32.7 to 49.1%
+   * - Metal3
+     - 33.84%
+     - 52.49%
+     - as Metal1
+     - 32.2 to 62.0%
+   * - Metal4
+     - 32.40%
+     - 52.32%
+     - as Metal1
+     - 39.4 to 59.4%
+   * - Metal5
+     - 31.20%
+     - 53.92%
+     - as Metal1
+     - 39.3 to 61.8%
+   * - TopMetal1
+     - 36.93%
+     - 56.43%
+     - 25 to 70%
+     -
+   * - TopMetal2
+     - 31.89%
+     - 51.01%
+     - 25 to 70%
+     -
+
+Before fill the deck flagged AFil.g, GFil.g, M1.j to M5.j and 71 windows
+(M2Fil.h 40, M3Fil.h 10, M4Fil.h 11, M5Fil.h 10); after fill it flags none.
+The lowest windows lie over the routed cells between the memory strips,
+where the wires leave only narrow gaps.
+With this GDS, ``signoff run --only drc`` passes on run 05: the kit's main
+rules and the density rules find nothing, in 43 minutes with four threads.
+The fill step takes 3 minutes and the density check 3 more, with four
+threads and 1.0 GB at most.
+
+``tests/fill/check_fill.py GDS`` holds the fill of a layout to the kit's fill
+rules of both the main and the extra decks (width, space, distance to drawn
+layers and to TRANS), and to the placement above: the 5 nm grid, the seal
+ring's boundary on the die, nothing over a bond pad, no Activ or GatPoly fill
+over a cell and no metal fill over a cell that draws that metal.
+It prints each miss and exits with 1 if there is any.
+On run 05 it finds no miss in 1,245,085 fill shapes, in 3 minutes.
+``tests/fill/run.sh`` builds a small chip from the kit's cells
+(``make_case.py``), fills it and checks the result, and expects failures on
+spoiled copies: the fill script refuses a layout that already has a seal ring
+and fails the density of a layout under GatPoly:nofill, and the check finds a
+Metal2 tile moved onto a wire and an Activ tile moved into a cell.

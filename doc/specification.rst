@@ -633,19 +633,24 @@ cells against 40% in the middle band.
    * - 1.173 to 1.365 mm, R0, pins facing south
      - u_survivor0, u_context, u_survivor1, flush with the core's north edge
    * - 0.599 to 1.173 mm
-     - tracker and prefilter above the window pins, lanes and references
-       across the middle, add-compare-select, traceback and differential
-       detector below the north strip, SPI target below its pads
-   * - 0.408 to 0.599 mm, MX, pins facing north
+     - tracker above the window strip, lanes and references across the
+       middle, add-compare-select, traceback and differential detector below
+       the north strip, SPI target below its pads
+   * - 0.408 to 0.599 mm, R0, pins facing south
      - u_window0, u_window1, u_window2
    * - 0 to 0.408 mm
-     - board port in and ingress FIFO beside the rx pads (west),
+     - board port in, ingress FIFO and prefilter below the window pins (west
+       and centre),
        u_softbit0..1, egress FIFO and serializer beside the sb pads (east),
        port_clk pad and its tree between them
 
 The macros keep 40 um channels between them and block Metal1 to Metal4.
 Metal5 runs east to west, so the about 200 signals that cross a strip use
 TopMetal1.
+The window pins face the prefilter, which the placer puts beside the ingress
+FIFO, so only the tracker's 76 read and address nets cross the middle strip
+to it (with the pins facing north, run 06 carried about 400 more across and
+detailed routing stalled).
 Signals use Metal1 to Metal5 and TopMetal1, and TopMetal2 carries supply
 only.
 

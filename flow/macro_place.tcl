@@ -42,7 +42,10 @@ proc snap {value grid {direction 0}} {
 }
 
 # north strip flush with the core's north edge, pins facing south;
-# middle strip below with the same columns, pins facing north
+# middle strip below with the same columns, pins facing south too
+# The prefilter settles beside the ingress FIFO in the south band, so window pins facing
+# north put its 400 write, read and address nets across the strip, where only TopMetal1
+# runs north to south (run 06 stalled at 2,000 router violations there).
 lassign [macro_size [dict get $macros u_context]] wide_width wide_height
 set strip_width [expr {3 * $wide_width + 2 * $channel}]
 set strip_x [snap [expr {$core_x0 + ($core_x1 - $core_x0 - $strip_width) / 2.0}] $site_width]
@@ -52,7 +55,7 @@ set column 0
 foreach {north middle} {u_survivor0 u_window0 u_context u_window1 u_survivor1 u_window2} {
     set x [expr {$strip_x + [snap [expr {$column * ($wide_width + $channel)}] $site_width 1]}]
     place_macro -macro_name [[dict get $macros $north] getName] -location [list $x $north_y] -orientation R0 -exact
-    place_macro -macro_name [[dict get $macros $middle] getName] -location [list $x $middle_y] -orientation MX -exact
+    place_macro -macro_name [[dict get $macros $middle] getName] -location [list $x $middle_y] -orientation R0 -exact
     incr column
 }
 

@@ -1,11 +1,10 @@
-# picture of a database for the run records; the supply straps are taken
-# out of the loaded copy (nothing is written back) so that the cells show
+# picture of a database for the run records, with the supply nets hidden so
+# that the cells show; at 1 um a pixel, then scaled down (convert -resize 33%)
 read_db $::env(PICTURE_DB)
-foreach net [[ord::get_db_block] getNets] {
-    if {[lsearch {POWER GROUND} [$net getSigType]] >= 0} {
-        foreach swire [$net getSWires] {
-            odb::dbSWire_destroy $swire
-        }
-    }
-}
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -area $area -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+exit
