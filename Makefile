@@ -110,5 +110,6 @@ ci:
 
 # everything from the RTL to the sealed GDS, then the sign-off and the
 # project's own checks; hours on this machine (RECORD=1 renews runs/signoff.csv)
+SIGNOFF_JOBS ?= 8
 signoff: $(RESULTS)/$(DESIGN).gds
-	SIGNOFF_FLAGS="$(if $(RECORD),--record)" scripts/signoff_checks
+	SIGNOFF_FLAGS="-j $(SIGNOFF_JOBS) $(if $(RECORD),--record)" scripts/signoff_checks

@@ -73,5 +73,39 @@ Area is the flow's design area (cells and macros) and its share of the core.
      - 0 router, deck not finished
      - 1,751,627 (49.8%)
 
-Records: ``run01.rst``, ``run02.rst``, ``run03.rst``, ``run05.rst``.
+   * - 06
+     - 86bc4a6
+     - 4
+     - clock trees, first outline
+     - +0.022
+     - 0.000
+     - +0.05
+     - not routed
+     - not routed
+     - 1,773,485 (50.45%)
+
+   * - 06, new outline
+     - 86bc4a6
+     - 4
+     - detailed routing, stopped
+     - -0.356 (global route)
+     - -7.5
+     - +0.05
+     - 0
+     - 2,068 after pass 6
+     - not read
+
+   * - 07
+     - 86bc4a6
+     - 4
+     - global route
+     - -0.321 (global route)
+     - -6.1
+     - +0.05
+     - 0
+     - see run07.rst
+     - 1,713,200 (50.2% placed)
+
+Records: ``run01.rst``, ``run02.rst``, ``run03.rst``, ``run05.rst``,
+``run06.rst``, ``run07.rst``.
 Run 04 built clock trees on run 03 and is described in ``run05.rst``.
