@@ -84,3 +84,13 @@ set north_low [expr {round(($north_y - $halo) * $dbu)}]
 odb::dbBlockage_create $block [$core xMin] $north_low [expr {round($strip_x * $dbu)}] [$core yMax]
 odb::dbBlockage_create $block [expr {round(($strip_x + $strip_width) * $dbu)}] $north_low [$core xMax] [$core yMax]
 
+
+# Metal4 over the macros
+# The macros' own Metal4 obstructions leave gaps between their supply pins, and the router
+# threaded crossing nets through them into shorts with VDD and VSS (run 07). Crossings keep
+# to Metal5 and TopMetal1 over the macros.
+set metal4 [[$block getTech] findLayer Metal4]
+dict for {role inst} $macros {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}

@@ -78,3 +78,20 @@ Of the 67 markers after pass 5, about 40 lie in one spot over u_window1
 the macro's supply pins and TopMetal1, and eight at the north edge of
 u_softbit1, where its pins are reached.
 Each later pass took about a quarter of an hour.
+
+Pass 6 ended at 63 after half an hour, and the run was stopped there.
+The shorts over u_window1 are on Metal3 to TopMetal1 between a handful of
+crossing nets and against the macro's supply pins.
+The 512x64 macro's LEF obstructs Metal1 to Metal3 over its whole outline but
+Metal4 only in 202 pieces, with gaps between its upright supply pins.
+Global routing treats the whole outline as blocked, but the detailed router
+threads nets through those gaps and then cannot clear them.
+
+Change for run 08
+-----------------
+
+``flow/macro_place.tcl`` puts a Metal4 routing obstruction over each macro's
+outline, so that crossings keep to Metal5 and TopMetal1 over the macros.
+Run 08 starts from run 07's database after the tree, with those eight
+obstructions added by the same commands, and repeats global and detailed
+routing.
