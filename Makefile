@@ -21,7 +21,7 @@ CHECK_ENV = env DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) RESULTS
 
 STAMPS = build/stamps
 
-.PHONY: synth floorplan place detail-place cts grt route gds flow-ci check-floorplan early ci signoff clean FORCE
+.PHONY: synth floorplan place detail-place cts grt route gds eco flow-ci check-floorplan early ci signoff clean FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -92,6 +92,12 @@ $(STAMPS)/gds.sha: FORCE
 $(RESULTS)/$(DESIGN).gds: $(RESULTS)/6_final.gds $(STAMPS)/gds.sha
 	KLAYOUT_PATH=$(KLAYOUT_TECH) PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r scripts/gds_fill.py \
 	    -rd input=$< -rd output=$@ -rd threads=4
+
+# ECO on the routed database against the parasitics of a sign-off run on it;
+# the results land in the flow variant eco beside base
+ECO_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+eco: $(RESULTS)/6_final.gds
+	scripts/eco $(RESULTS) $(ECO_PARASITICS) $(WORK)
 
 flow-ci: $(RESULTS)/3_3_place_gp.odb
 	$(CHECK_ENV) ./scripts/flow_checks $(RESULTS)/3_3_place_gp.odb

@@ -636,3 +636,31 @@ On run 05 it finds no miss in 1,245,085 fill shapes, in 3 minutes.
 spoiled copies: the fill script refuses a layout that already has a seal ring
 and fails the density of a layout under GatPoly:nofill, and the check finds a
 Metal2 tile moved onto a wire and an Activ tile moved into a cell.
+
+ECO stage
+---------
+
+The last timing and electrical misses are fixed on the routed database by
+``flow/eco.tcl``, which ``scripts/eco`` (``make eco``) runs as a flow
+variant beside the base results.
+It reads the routed database, the functional constraints and the sign-off
+parasitics of the slow and fast corners, and then:
+
+* splits clock nets with more than eight loads
+* runs repair_design, and buffers at its driver every net that the sign-off
+  parasitics still show over a slew or capacitance limit
+* repairs setup and then hold (0.05 ns margin)
+* places the new and resized cells with every other cell locked
+* destroys the wires of every net whose pins changed or moved, and routes
+  them again incrementally, with antenna repair until the check passes
+* adds the filler cells again, and writes ``6_1_fill.odb`` for the flow's
+  final report and GDS
+
+The database must be one written before an extraction, because an
+extraction reorders the wires in a way that the detailed router misreads.
+On run 05 (``build/run05``), one round took setup at the slow corner from
+-0.839 to -0.111 ns and hold from -1.946 to -0.058 ns, and left 2 of the 40
+slew misses, by the sign-off timing group on its result.
+It added 193 cells, resized 2 and routed 224 nets again to no violation,
+in 68 minutes at four threads, of which the antenna rounds took 39.
+A second round on its own output had not been completed.

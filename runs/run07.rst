@@ -95,3 +95,39 @@ outline, so that crossings keep to Metal5 and TopMetal1 over the macros.
 Run 08 starts from run 07's database after the tree, with those eight
 obstructions added by the same commands, and repeats global and detailed
 routing.
+
+Run 08 so far
+-------------
+
+Global routing repeated run 07's figures exactly, since the global router
+already took the macro outlines as blocked on Metal4.
+Detailed routing was still running when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - run 07
+     - 13,304
+     - 4,182
+     - 4,051
+     - 345
+     - 83
+   * - run 08
+     - 13,742
+     - 4,179
+     - 4,051
+     - 351
+     - 92
+
+The first passes give no sign yet that the obstructions help; the later
+passes, where run 07 stalled, decide it.
+If they do not, the next step is to keep the crossing nets out of the macro
+bodies altogether, by routing them in the 40 um channels between the window
+macros (where Metal2 to Metal4 are free) with routing guides or blockages
+over the macros on TopMetal1 between the supply straps.

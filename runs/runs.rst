@@ -98,13 +98,24 @@ Area is the flow's design area (cells and macros) and its share of the core.
    * - 07
      - 86bc4a6
      - 4
-     - global route
+     - detailed routing, stopped
      - -0.321 (global route)
      - -6.1
      - +0.05
      - 0
-     - see run07.rst
+     - 62 after pass 7
      - 1,713,200 (50.2% placed)
+
+   * - 08
+     - 86bc4a6
+     - 4
+     - detailed routing from run 07's tree, Metal4 blocked over macros
+     - -0.321 (global route)
+     - -6.1
+     - +0.05
+     - 0
+     - see run08 in run07.rst
+     - as run 07
 
 Records: ``run01.rst``, ``run02.rst``, ``run03.rst``, ``run05.rst``,
 ``run06.rst``, ``run07.rst``.

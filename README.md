@@ -16,9 +16,10 @@ in `flow/`.
 The design is **not signed off**.
 The RTL is frozen at commit 86bc4a6, and the outline is fixed from 52%
 utilization: core 2.50 x 1.368 mm, die 3.22 x 2.088 mm (6.72 mm2).
-Run 07 takes that RTL and outline through global routing with no overflow;
-its detailed routing had not finished when this README was written
-(`runs/run07.rst`).
+Run 07 takes that RTL and outline through global routing with no overflow,
+but its detailed routing stalled at 62 violations over a window macro and was
+stopped; run 08 repeats it with Metal4 blocked over the macros and was at 92
+violations after five passes when this README was written (`runs/run07.rst`).
 The last routed and streamed database is run 05's, of the RTL of commit
 53441db; no whole `signoff run` has been made yet.
 Figures below name their run and commit.
@@ -57,7 +58,8 @@ input; the ECO stage on the routed database (`flow/eco.tcl`); the
 clock-domain crossing list; coverage in CI.
 
 Open (each with its figure in `signoff/pending`):
-- detailed routing of run 07, and its GDS
+- detailed routing of the frozen design to no violations (runs 07 and 08),
+  and its GDS
 - a whole `signoff run` of the frozen design, and its record in
   `runs/signoff.csv`
 - mutants at 83% against the 85% bar
@@ -86,6 +88,7 @@ check of this project (its configuration is `signoff/horsefly_rx.toml`).
 | `scripts/check_trunks ROUTED.def TECH.lef` | clock trunks at twice the minimum width |
 | `scripts/check_em IR DATABASE TECH.lef` | EM of every supply wire and via from the sign-off ir current files |
 | `scripts/check_utilization DATABASE` | cells and macros over the core, 51 to 53% |
+| `make eco` | the ECO stage (`flow/eco.tcl`) on the routed database against the parasitics of a sign-off run on it, into the flow variant `eco` |
 | `make signoff [RECORD=1]` | the flow to the sealed and filled GDS, the whole `signoff run` (with `--record`) and the project's own checks |
 | `tests/checks/run.sh`, `tests/fill/run.sh` | the own checks and the fill script, each shown failing on bad inputs |
 | `tests/scan/run.sh [NETLIST]` | shift simulation through the eight scan chains of the final netlist |
