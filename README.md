@@ -31,7 +31,7 @@ Figures below name their run and commit.
 | channel capacity | 96 channels or more | 126 (152 cycles per channel-symbol) | bench, workload run, commit 86bc4a6 |
 | cells | about 32,000 | 32,130 without buffers (41,039 with) at RTL freeze | doc/specification.rst, RTL freeze |
 | bench | every run passes | 10 of 10 runs pass | `signoff run --only bench`, 86bc4a6 |
-| coverage | 90% of lines and branches | pass | `signoff run --only coverage`, 86bc4a6 |
+| coverage | 90% of lines and branches | 99.4% of lines, 97.3% of branches | `signoff run --only coverage`, 86bc4a6 |
 | mutants | 85% of 30, 70% of 20 control | 83% (25 of 30), control passed | signoff/pending |
 | utilization at RTL freeze | 52% | 50.45% at the tree on the first outline (run 06), from which the core was set to 52%; 50.2% placed on the new outline before the tree (run 07) | doc/specification.rst, Floorplan |
 | insertion delay | at most 3.5 ns per clock pad | run 07 at the tree: core_clk 3.493 ns, port_clk 2.862 ns, spi_sck 2.256 ns (placement estimate) | `scripts/check_clocks` |
