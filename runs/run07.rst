@@ -112,21 +112,24 @@ Detailed routing was still running when this record was written:
      - 2
      - 3
      - 4
+     - 5
    * - run 07
      - 13,304
      - 4,182
      - 4,051
      - 345
      - 83
+     - 67
    * - run 08
      - 13,742
      - 4,179
      - 4,051
      - 351
      - 92
+     - 74
 
-The first passes give no sign yet that the obstructions help; the later
-passes, where run 07 stalled, decide it.
+Six passes give no sign that the obstructions help; the later passes, where
+run 07 stalled, decide it.
 If they do not, the next step is to keep the crossing nets out of the macro
 bodies altogether, by routing them in the 40 um channels between the window
 macros (where Metal2 to Metal4 are free) with routing guides or blockages

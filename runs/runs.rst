@@ -114,7 +114,7 @@ Area is the flow's design area (cells and macros) and its share of the core.
      - -6.1
      - +0.05
      - 0
-     - see run08 in run07.rst
+     - 74 after pass 5, still routing
      - as run 07
 
 Records: ``run01.rst``, ``run02.rst``, ``run03.rst``, ``run05.rst``,

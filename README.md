@@ -18,8 +18,8 @@ The RTL is frozen at commit 86bc4a6, and the outline is fixed from 52%
 utilization: core 2.50 x 1.368 mm, die 3.22 x 2.088 mm (6.72 mm2).
 Run 07 takes that RTL and outline through global routing with no overflow,
 but its detailed routing stalled at 62 violations over a window macro and was
-stopped; run 08 repeats it with Metal4 blocked over the macros and was at 92
-violations after five passes when this README was written (`runs/run07.rst`).
+stopped; run 08 repeats it with Metal4 blocked over the macros and was at 74
+violations after six passes when this README was written (`runs/run07.rst`).
 The last routed and streamed database is run 05's, of the RTL of commit
 53441db; no whole `signoff run` has been made yet.
 Figures below name their run and commit.
