@@ -94,10 +94,18 @@ $(RESULTS)/$(DESIGN).gds: $(RESULTS)/6_final.gds $(STAMPS)/gds.sha
 	    -rd input=$< -rd output=$@ -rd threads=4
 
 # ECO on the routed database against the parasitics of a sign-off run on it;
-# the results land in the flow variant eco beside base
+# the results land in the flow variant eco beside base, then seal ring and fill
+ECO = $(WORK)/results/$(PLATFORM)/$(DESIGN)/eco
 ECO_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
-eco: $(RESULTS)/6_final.gds
+
+eco: $(ECO)/$(DESIGN).gds
+
+$(ECO)/6_final.gds: $(RESULTS)/6_final.gds $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef flow/eco.tcl scripts/eco
 	scripts/eco $(RESULTS) $(ECO_PARASITICS) $(WORK)
+
+$(ECO)/$(DESIGN).gds: $(ECO)/6_final.gds $(STAMPS)/gds.sha
+	KLAYOUT_PATH=$(KLAYOUT_TECH) PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r scripts/gds_fill.py \
+	    -rd input=$< -rd output=$@ -rd threads=4
 
 flow-ci: $(RESULTS)/3_3_place_gp.odb
 	$(CHECK_ENV) ./scripts/flow_checks $(RESULTS)/3_3_place_gp.odb

@@ -640,27 +640,116 @@ Metal2 tile moved onto a wire and an Activ tile moved into a cell.
 ECO stage
 ---------
 
-The last timing and electrical misses are fixed on the routed database by
-``flow/eco.tcl``, which ``scripts/eco`` (``make eco``) runs as a flow
-variant beside the base results.
-It reads the routed database, the functional constraints and the sign-off
-parasitics of the slow and fast corners, and then:
+The last timing and electrical misses of a routed run are mended by an ECO
+on its routed database, and the final GDS is streamed from the ECO's
+database.
+``flow/eco.tcl`` makes the changes in one OpenROAD session.
+``scripts/eco RESULTS PARASITICS WORK [VARIANT]`` runs it in the ORFS flow
+variant ``eco`` (or VARIANT) of the work area WORK, followed by the flow's
+own final report and GDS steps (``do-6_report do-gds``), and ``make eco``
+runs it on the run in ``build/flow``.
+``scripts/gds_fill.py`` writes the sealed and filled ``horsefly_rx.gds`` from
+the ECO's ``6_final.gds``, as for the base variant.
 
-* splits clock nets with more than eight loads
-* runs repair_design, and buffers at its driver every net that the sign-off
-  parasitics still show over a slew or capacitance limit
-* repairs setup and then hold (0.05 ns margin)
-* places the new and resized cells with every other cell locked
-* destroys the wires of every net whose pins changed or moved, and routes
-  them again incrementally, with antenna repair until the check passes
-* adds the filler cells again, and writes ``6_1_fill.odb`` for the flow's
-  final report and GDS
+.. list-table::
+   :header-rows: 1
 
-The database must be one written before an extraction, because an
-extraction reorders the wires in a way that the detailed router misreads.
-On run 05 (``build/run05``), one round took setup at the slow corner from
--0.839 to -0.111 ns and hold from -1.946 to -0.058 ns, and left 2 of the 40
-slew misses, by the sign-off timing group on its result.
-It added 193 cells, resized 2 and routed 224 nets again to no violation,
-in 68 minutes at four threads, of which the antenna rounds took 39.
-A second round on its own output had not been completed.
+   * - file
+     - source
+   * - ``6_final.odb``, ``6_final.sdc`` (input)
+     - the routed run's results folder
+   * - ``slow_1p08V_125C.spef``, ``fast_1p32V_m40C.spef`` (input)
+     - ``parasitics`` of a sign-off run on that database
+   * - ``1_2_yosys.v``
+     - copied from the run, for sign-off of the ECO's database
+   * - ``6_1_fill.odb``, ``6_1_fill.sdc``
+     - the ECO's database and the run's SDC
+   * - ``6_final.*``, ``horsefly_rx.gds``
+     - the flow's final steps and ``scripts/gds_fill.py``
+
+A second round takes the first round's results folder, the parasitics of a
+sign-off run on it and a new variant name.
+The input must be a database written before any extraction, because an
+extraction reorders the wires in a way that the router misreads (DRT-1010),
+and the stage stops on any other.
+
+The ECO times the design as sign-off does, with ``constraints/func.sdc``,
+propagated clocks, and the slow and fast corners each annotated with its
+sign-off parasitics.
+The flow's SDC leaves scan_en and test_mode free and so times paths that no
+mode has.
+The board inputs' minimum delay is set to 0 ns, as the tester gives in the
+shift mode.
+The steps are:
+
+#. Fillers are removed and incremental global routing is started.
+#. Clock nets with more than eight loads are split into groups of
+   neighbouring loads behind new buffers of the driver's size.
+#. ``repair_design`` runs with 10% margins, and each net still over a slew
+   or capacitance limit by the sign-off parasitics gets an sg13g2_buf_8
+   beside its driver.
+#. ``repair_timing`` repairs setup, then hold with a 0.1 ns margin.
+#. ``detailed_placement`` moves only the new and resized cells.
+#. Nets whose pins changed or moved, and the clock trunks, are routed again,
+   and antennas are repaired until the check passes.
+#. Fill cells without decap are placed and ``6_1_fill.odb`` is written.
+#. The stage stops if the router reports a violation or if the extracted
+   design has an open net.
+
+Changed nets are estimated from placement with Metal4's resistance and
+capacitance (0.63 ohm/um, 0.166 fF/um), near the 0.79 ohm/um and
+0.165 fF/um that run 05's sign-off extraction gives on nets over 500 um.
+The platform's 2.07 ohm/um made a long re-estimated net look slow enough to
+hide a 0.33 ns hold miss.
+``repair_design`` judges nets by their Steiner length and misses the detours
+around the macro strips (net _20071_, 0.11 pF estimated, 0.27 pF extracted),
+hence the buffers beside the drivers.
+The router reroutes parts of the trunks' wide wires and left three of them
+open in a first trial, without a violation, so the trunks are routed whole.
+If it stops with DRT-1231 on nets that were not changed, their wires must be
+removed as well.
+
+``reports/.../eco/eco.rpt`` gives, per corner, the worst slack and failing
+endpoints and the slew, capacitance and fanout violators before the ECO and
+after repair, then the cells added and resized and each step's time.
+The routed result is judged by
+``signoff run signoff/horsefly_rx.toml --only timing -D odb=.../eco/6_final.odb -D results=.../eco``.
+On run 05 two rounds gave, by sign-off (worst of the four modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 05
+     - first round
+     - second round
+   * - setup, slow
+     - -0.839 ns (10 endpoints)
+     - -0.114 ns (2)
+     - +0.011 ns
+   * - hold, slow / typical / fast
+     - -1.946 / -1.284 / -0.914 ns
+     - +0.273 / +0.071 / -0.053 ns
+     - +0.272 / +0.162 / +0.046 ns
+   * - slew, capacitance, fanout misses
+     - 40, 7, 1
+     - 2, 0, 0
+     - 0, 0, 0
+   * - cells added, resized
+     -
+     - 282, 2
+     - 9, 1
+   * - run time
+     -
+     - 64 min
+     - 19 min
+
+Router violations and opens were 0 in both rounds, and the trunks pass
+``scripts/check_trunks``.
+Run 05's own SDC still had the older port delays, so a fresh ``flow.sdc``
+served as its SDC.
+The typical-corner clock slew on u_core.u_prefilter.sum_q[12] (223.5 ps) is
+untouched, and the kit's DRC deck was not run on the ECO's GDS.
+The open check was seen to stop the stage on the first trial's database,
+naming the three open trunks, and the stage refused a database written after
+an extraction.
