@@ -74,7 +74,8 @@
       "+test=dp_reset",
       "+test=port_reset",
       "+test=bist",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=chip_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -36,8 +36,10 @@ Testbench
      - byte player, changed on falling port_clk edges
    * - sb_ready
      - soft-bit checker, changed on falling port_clk edges
-   * - scan_in, scan_en, test_mode
+   * - scan_in, scan_en
      - 0
+   * - test_mode
+     - 0, high around the rst_n pulse of the chip_reset run
 
 The bench is split over three files.
 ``tb/spi_host.vh`` holds the register map, the SPI host and the error
@@ -197,6 +199,14 @@ Runs
        expected round, rounds arrive in increasing order, OVERFLOW_ROUNDS
        is nonzero and equals the rounds missing, IRQ_STATUS[2]
      - Soft-bit output, Soft-bit FIFO
+   * - chip_reset
+     - IRQ_ENABLE and MODE0 to MODE5 written, 16,400 frame bytes on
+       consecutive port_clk cycles, then core_clk stopped, test_mode high
+       and a 100 ns rst_n pulse, core_clk restarted, test_mode low eight
+       port_clk cycles later
+     - FRAME_ERRORS = 16,399, IRQ_STATUS[0] and irq before the pulse, every
+       register at its reset value and irq low after the restart
+     - Resets (test mode), Registers
 
 In the overflow run a received round is matched against the expected rounds
 from the one after the last match onwards, and the rounds skipped over are
@@ -270,7 +280,7 @@ Its soft bits are not checked.
 Run time
 --------
 
-The ten runs take 31 s one after the other on the RTL (Verilator 5.046, one
+The eleven runs take about 32 s one after the other on the RTL (Verilator 5.046, one
 thread, LANES = 4, a shared machine), under the 40 s allowed.
 Run side by side, as the sign-off tool runs them, they add up to more.
 
@@ -310,6 +320,9 @@ Run side by side, as the sign-off tool runs them, they add up to more.
    * - overflow
      - 12.4 ms
      - 4.4 s
+   * - chip_reset
+     - 0.66 ms
+     - 0.5 s
 
 Lanes
 -----
@@ -328,8 +341,8 @@ Not covered
 
 These are not exercised by any run:
 
-* scan capture and test_mode in the bench (shift is simulated on the final
-  netlist by ``tests/scan/run.sh``)
+* scan capture in the bench (shift is simulated on the final netlist by
+  ``tests/scan/run.sh``), and test_mode with core_clk running
 * a hardware event meeting a write of 1 to the same IRQ_STATUS bit
 * a failing memory under BIST (BIST_FAIL nonzero)
 * saturation of the counters
@@ -377,16 +390,51 @@ Checks beside the testbench
        flop of the netlist
      - a flop count one short of the netlist's
 
-The sign-off tool's gate simulation ran all ten runs on the synthesized and
+The sign-off tool's gate simulation ran the ten runs of that time on the synthesized and
 the final netlist of run 05, from three random starts and from all ones,
 and every run passed, memory BIST included.
 The scan shift simulation of the same netlist found chains of 658 (five),
 659, 993 and 58 flops, 5,000 in all.
 
-The sign-off tool's own mutant check runs the ten runs on mutated RTL.
-It catches 25 of 30 mutants over all modules (the bar is 26) and passes the
-control-logic bar; the survivors and why no run can reach them are listed
-in ``signoff/pending``.
+The sign-off tool's own mutant check runs the eleven runs on mutated RTL.
+It catches 26 of the 30 mutants drawn over all modules (the bar is 26) and
+18 of the 20 in control logic (the bar is 14).
+The survivors change no output that a run of this bench can reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no run catches it
+   * - 24
+     - BIST compare of u_collar_survivor0 stuck at no mismatch
+     - a mismatch needs a macro that returns wrong data, and the kit's model
+       has no fault; during BIST the functional port is blocked
+   * - 18
+     - the monitor channel's soft byte also loaded outside its cycle
+     - the byte is read only by the survivor write at cycle 149, and the
+       sums it comes from are final from cycle 19 on
+   * - 21
+     - BIST drain step counter counts 0, 5, 2, 7, 4
+     - both counts reach 4 on the fourth step, and the counter returns to
+       0 on leaving the drain
+   * - 30
+     - context memory read enable stuck high
+     - every reader takes its word exactly two cycles after its own read,
+       and the extra reads in between reach no register
+   * - control 101
+     - scheduler mature1 stuck at 0
+     - needs slots at instants 0 and 80 and no further slot start until
+       round 84; an overflow case about 13 rounds longer would reach it, at
+       about 1.5 s more run time, and has not been written
+   * - control 108
+     - BIST never reads
+     - needs a failing macro, as mutant 24
+
+Mutant 13, a lost reset on bit 14 of the frame-error count's synchronizer,
+is caught by the chip_reset run, in which the pin resets every flop in test
+mode with core_clk stopped.
 All runs together cover 99.4% of the RTL's lines and 97.3% of its branches
 (sign-off coverage check, commit 0d84995); it runs in CI.
 

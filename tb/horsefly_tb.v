@@ -12,6 +12,7 @@ module horsefly_tb;
     reg spi_sck = 0;
     reg spi_csn = 0;
     reg spi_mosi = 0;
+    reg test_mode = 0;
     wire [3:0] sb_data;
     wire sb_valid;
     wire sb_slot;
@@ -33,7 +34,7 @@ module horsefly_tb;
         .spi_mosi  (spi_mosi),
         .scan_in   (8'h00),
         .scan_en   (1'b0),
-        .test_mode (1'b0),
+        .test_mode (test_mode),
         .sb_data   (sb_data),
         .sb_valid  (sb_valid),
         .sb_slot   (sb_slot),
@@ -54,6 +55,7 @@ module horsefly_tb;
 
     // clocks
     real core_period_ns = 8.68;
+    bit core_clk_held = 0;
 
     initial begin
         if (!$value$plusargs("period_ns=%f", core_period_ns))
@@ -63,7 +65,7 @@ module horsefly_tb;
 
     initial begin
         #1.37;
-        forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+        forever #(core_period_ns / 2.0) core_clk = ~core_clk & ~core_clk_held;
     end
 
     initial begin
@@ -668,6 +670,71 @@ module horsefly_tb;
         expect_reg(REG_FRAME_ERRORS, 16'hFFFF, 16'h0000, "FRAME_ERRORS after case overflow");
     endtask
 
+    // chip reset in test mode
+    localparam int FLOOD_BYTES = 16400;
+
+    task automatic send_frame_bytes(input int count);
+        int k;
+        for (k = 0; k < count; k = k + 1) begin
+            @(negedge port_clk);
+            rx_data = k[7:0];
+            rx_frame = 1;
+            rx_valid = 1;
+        end
+        @(negedge port_clk);
+        rx_valid = 0;
+        rx_frame = 0;
+    endtask
+
+    task automatic test_chip_reset;
+        int k;
+        allow_ns(3.0e6);
+        phase = "chip reset, cut instants";
+        wait_restart(100);
+        spi_write(REG_IRQ_ENABLE, 16'h000F);
+        for (k = 0; k < 6; k = k + 1)
+            spi_write(REG_MODE0 + k, 16'h0101 << k);
+
+        // each frame byte after the first cuts the instant before it; the
+        // count runs past 16,384 so that the upper counter bits hold ones
+        send_frame_bytes(FLOOD_BYTES);
+        #1000;
+        expect_reg(REG_FRAME_ERRORS, 16'hFFFF, FLOOD_BYTES - 1, "FRAME_ERRORS after back-to-back frame bytes");
+        expect_reg(REG_IRQ_STATUS, 16'h0001, 16'h0001, "IRQ_STATUS[0] after the cut instants");
+        expect_irq(1, "with IRQ_ENABLE set and framing errors pending");
+
+        // in test mode rst_n drives every reset straight from the pin. core_clk
+        // is stopped around the pulse, so no edge helps a flop clear
+        phase = "chip reset, pulse";
+        core_clk_held = 1;
+        #(2.0 * core_period_ns);
+        test_mode = 1;
+        #20;
+        rst_n = 0;
+        #100;
+        rst_n = 1;
+        #20;
+        core_clk_held = 0;
+
+        // leave test mode only once both reset synchronizers have released
+        #(8.0 * port_period_ns);
+        test_mode = 0;
+
+        phase = "chip reset, registers";
+        wait_restart(100);
+        expect_reg(REG_CTRL, 16'hFFFF, 16'h0000, "CTRL after the reset");
+        expect_reg(REG_STATUS, 16'hFFFF, 16'h0000, "STATUS after the reset");
+        expect_reg(REG_IRQ_STATUS, 16'hFFFF, 16'h0000, "IRQ_STATUS after the reset");
+        expect_reg(REG_IRQ_ENABLE, 16'hFFFF, 16'h0000, "IRQ_ENABLE after the reset");
+        expect_reg(REG_FRAME_ERRORS, 16'hFFFF, 16'h0000, "FRAME_ERRORS after the reset");
+        expect_reg(REG_RX_DROPPED, 16'hFFFF, 16'h0000, "RX_DROPPED after the reset");
+        expect_reg(REG_OVERFLOW_ROUNDS, 16'hFFFF, 16'h0000, "OVERFLOW_ROUNDS after the reset");
+        for (k = 0; k < 6; k = k + 1)
+            expect_reg(REG_MODE0 + k, 16'hFFFF, 16'h0000, $sformatf("MODE%0d after the reset", k));
+        expect_reg(REG_ROUND_COUNT, 16'hFFFF, 16'h0000, "ROUND_COUNT after the reset");
+        expect_irq(0, "after the reset");
+    endtask
+
     // main sequence
     string test_name;
 
@@ -696,6 +763,7 @@ module horsefly_tb;
             "port_reset": test_soft_reset(1);
             "bist": test_bist;
             "overflow": test_overflow;
+            "chip_reset": test_chip_reset;
             default: bench_error($sformatf("unknown test %s", test_name));
         endcase
         if (error_count == 0) begin
