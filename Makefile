@@ -30,7 +30,8 @@ detail-place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
-gds: $(RESULTS)/$(DESIGN).gds
+gds: $(FINAL)/$(DESIGN).gds
+eco: $(FINAL)/$(DESIGN).gds
 
 # each stage follows the content of its inputs, not their dates
 $(STAMPS)/synth.sha: FORCE
@@ -88,22 +89,30 @@ KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 $(STAMPS)/gds.sha: FORCE
 	@scripts/stamp $@ scripts/gds_fill.py
 
+# ECO rounds on the routed database, each against the sign-off parasitics of
+# its own input; the second round takes what the first one's routing changed
+ECO1 = $(WORK)/results/$(PLATFORM)/$(DESIGN)/eco
+ECO2 = $(WORK)/results/$(PLATFORM)/$(DESIGN)/eco2
+FINAL = $(ECO2)
+PARASITICS = signoff run signoff/$(DESIGN).toml --only parasitics -j 4
+
+$(STAMPS)/eco.sha: FORCE
+	@scripts/stamp $@ flow/eco.tcl scripts/eco
+
+build/signoff/base/parasitics/slow_1p08V_125C.spef: $(RESULTS)/6_final.gds
+	$(PARASITICS) -D results=$(RESULTS) -D odb=$(RESULTS)/6_final.odb --out build/signoff/base
+
+$(ECO1)/6_final.gds: $(RESULTS)/6_final.gds build/signoff/base/parasitics/slow_1p08V_125C.spef $(STAMPS)/eco.sha
+	scripts/eco $(RESULTS) build/signoff/base/parasitics $(WORK) eco
+
+build/signoff/eco/parasitics/slow_1p08V_125C.spef: $(ECO1)/6_final.gds
+	$(PARASITICS) -D results=$(ECO1) -D odb=$(ECO1)/6_final.odb --out build/signoff/eco
+
+$(ECO2)/6_final.gds: $(ECO1)/6_final.gds build/signoff/eco/parasitics/slow_1p08V_125C.spef $(STAMPS)/eco.sha
+	scripts/eco $(ECO1) build/signoff/eco/parasitics $(WORK) eco2
+
 # seal ring and fill in the design's own top cell, written once
-$(RESULTS)/$(DESIGN).gds: $(RESULTS)/6_final.gds $(STAMPS)/gds.sha
-	KLAYOUT_PATH=$(KLAYOUT_TECH) PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r scripts/gds_fill.py \
-	    -rd input=$< -rd output=$@ -rd threads=4
-
-# ECO on the routed database against the parasitics of a sign-off run on it;
-# the results land in the flow variant eco beside base, then seal ring and fill
-ECO = $(WORK)/results/$(PLATFORM)/$(DESIGN)/eco
-ECO_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
-
-eco: $(ECO)/$(DESIGN).gds
-
-$(ECO)/6_final.gds: $(RESULTS)/6_final.gds $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef flow/eco.tcl scripts/eco
-	scripts/eco $(RESULTS) $(ECO_PARASITICS) $(WORK)
-
-$(ECO)/$(DESIGN).gds: $(ECO)/6_final.gds $(STAMPS)/gds.sha
+%/$(DESIGN).gds: %/6_final.gds $(STAMPS)/gds.sha
 	KLAYOUT_PATH=$(KLAYOUT_TECH) PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r scripts/gds_fill.py \
 	    -rd input=$< -rd output=$@ -rd threads=4
 
@@ -117,13 +126,13 @@ early: $(RESULTS)/3_6_place_repair_timing.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_6_place_repair_timing.odb --out build/signoff/$(DESIGN).early
 
 clean:
-	rm -rf $(WORK) build/signoff/$(DESIGN).early
+	rm -rf $(WORK) build/signoff/$(DESIGN).early build/signoff/base build/signoff/eco
 
 ci:
 	scripts/ci_checks
 
-# everything from the RTL to the sealed GDS, then the sign-off and the
+# everything from the RTL through the ECO rounds to the sealed GDS, then the sign-off and the
 # project's own checks; hours on this machine (RECORD=1 renews runs/signoff.csv)
 SIGNOFF_JOBS ?= 8
-signoff: $(RESULTS)/$(DESIGN).gds
-	SIGNOFF_FLAGS="-j $(SIGNOFF_JOBS) $(if $(RECORD),--record)" scripts/signoff_checks
+signoff: $(FINAL)/$(DESIGN).gds
+	SIGNOFF_FLAGS="-j $(SIGNOFF_JOBS) $(if $(RECORD),--record)" scripts/signoff_checks $(FINAL)
