@@ -114,9 +114,20 @@ Area is the flow's design area (cells and macros) and its share of the core.
      - -6.1
      - +0.05
      - 0
-     - 74 after pass 5, still routing
+     - 0 after 17 passes and antenna repair
      - as run 07
 
+   * - 08, signed off before ECO
+     - 86bc4a6
+     - 4
+     - GDS with seal ring and fill, whole sign-off run
+     - -0.390 (sign-off)
+     - -0.390
+     - -1.159 (shift, rx_data)
+     - 0
+     - 0 router, drc and lvs pass
+     - 724,070 cells (52.30% with macros)
+
 Records: ``run01.rst``, ``run02.rst``, ``run03.rst``, ``run05.rst``,
-``run06.rst``, ``run07.rst``.
+``run06.rst``, ``run07.rst``, ``run08.rst``.
 Run 04 built clock trees on run 03 and is described in ``run05.rst``.
