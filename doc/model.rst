@@ -161,6 +161,8 @@ A case of R rounds has 4R + 4 instants, so that the last instant completes
 round R - 1 and no later channel-symbol.
 Tags are sent every 80 instants (20-symbol slots), starting with the first
 byte of the case.
+Case overflow is tagged only at instants 0 and 80, so its second slot runs
+from round 20 to the end of the case, 64 symbols.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +186,7 @@ byte of the case.
      - +-6
      - all channels H-CPM, wider carrier phase spread
    * - slots
-     - 70
+     - 60
      - 20
      - 0.12
      - +-2
@@ -205,11 +207,12 @@ byte of the case.
      - +-2
      - channels with c mod 8 = 3 in monitor mode, two slots
    * - overflow
-     - 72
+     - 84
      - 20
      - 0.12
      - +-2
-     - all channels H-CPM, 53 rounds of soft bits after the erasures
+     - all channels H-CPM, two slots, 65 rounds of soft bits after the
+       erasures
 
 The modes.hex line of an ignored tag repeats the running slot's modes.
 
@@ -250,8 +253,8 @@ specification), so it is listed apart.
      - 0
      - 0
    * - overflow (20 dB)
-     - 0.021
-     - 0.0019
+     - 0.0097
+     - 0.0021
      -
 
 The timing estimate stays within about 4/64 instant of the true timing and

@@ -213,6 +213,9 @@ from the one after the last match onwards, and the rounds skipped over are
 counted as missing.
 The hold lasts until well over the 42 rounds of the soft-bit FIFO have
 started, so that several rounds are dropped.
+The case's second slot runs 64 symbols to its end, so the rounds after the
+release also check that sb_slot does not return in round 83, 64 rounds after
+the mark of round 19.
 
 The reset runs cut the workload in an erasure round, which keeps them short.
 A soft bit that leaked from before the reset would still shift the restart
@@ -318,8 +321,8 @@ Run side by side, as the sign-off tool runs them, they add up to more.
      - 5.6 ms
      - 2.3 s
    * - overflow
-     - 12.4 ms
-     - 4.4 s
+     - 14.4 ms
+     - 4.8 s
    * - chip_reset
      - 0.66 ms
      - 0.5 s
@@ -398,7 +401,7 @@ The scan shift simulation of the same netlist found chains of 658 (five),
 
 The sign-off tool's own mutant check runs the eleven runs on mutated RTL.
 It catches 26 of the 30 mutants drawn over all modules (the bar is 26) and
-18 of the 20 in control logic (the bar is 14).
+19 of the 20 in control logic (the bar is 14).
 The survivors change no output that a run of this bench can reach:
 
 .. list-table::
@@ -423,15 +426,12 @@ The survivors change no output that a run of this bench can reach:
      - context memory read enable stuck high
      - every reader takes its word exactly two cycles after its own read,
        and the extra reads in between reach no register
-   * - control 101
-     - scheduler mature1 stuck at 0
-     - needs slots at instants 0 and 80 and no further slot start until
-       round 84; an overflow case about 13 rounds longer would reach it, at
-       about 1.5 s more run time, and has not been written
    * - control 108
      - BIST never reads
      - needs a failing macro, as mutant 24
 
+Control mutant 101, the scheduler's mature1 stuck at 0, is caught by the
+overflow run, which it fails with sb_slot set in round 83.
 Mutant 13, a lost reset on bit 14 of the frame-error count's synchronizer,
 is caught by the chip_reset run, in which the pin resets every flop in test
 mode with core_clk stopped.

@@ -50,7 +50,7 @@ CASES = [
     Case('slots', 60, 303, 20.0, 0.12, 2.0, monitor=mixed_modes),
     Case('framing', 40, 404, 20.0, 0.12, 2.0, misaligned=[50], cut=(30, 250), extra=(100, 9)),
     Case('restart', 31, 505, 20.0, 0.12, 2.0, monitor=lambda slot, channel: channel % 8 == 3),
-    Case('overflow', 72, 606, 20.0, 0.12, 2.0),
+    Case('overflow', 84, 606, 20.0, 0.12, 2.0, tags=[0, SLOT]),
 ]
 
 
