@@ -404,8 +404,9 @@ The top-level ``Makefile`` drives ORFS with the work area in
      - ``3_place.odb`` alone, the legalized placement that CI checks
    * - ``make cts``, ``grt``, ``route``
      - ``4_cts.odb``, ``5_1_grt.odb``, ``5_route.odb``
-   * - ``make gds``
-     - ``6_final.odb`` and ``6_final.gds``, then ``horsefly_rx.gds`` with
+   * - ``make gds``, ``make eco``
+     - ``6_final.odb`` and ``6_final.gds`` of the routed run, two ECO rounds
+       (variants ``eco`` and ``eco2``), then ``eco2/horsefly_rx.gds`` with
        the kit's seal ring and fill (``scripts/gds_fill.py``)
    * - ``make flow-ci``
      - the flow through global placement and ``scripts/flow_checks``
@@ -646,10 +647,17 @@ database.
 ``flow/eco.tcl`` makes the changes in one OpenROAD session.
 ``scripts/eco RESULTS PARASITICS WORK [VARIANT]`` runs it in the ORFS flow
 variant ``eco`` (or VARIANT) of the work area WORK, followed by the flow's
-own final report and GDS steps (``do-6_report do-gds``), and ``make eco``
-runs it on the run in ``build/flow``.
+own final report and GDS steps (``do-6_report do-gds``).
+``make eco`` (and so ``make gds`` and ``make signoff``) runs two rounds on
+the run in ``build/flow``.
+The first takes the routed run (variant ``base``) and the parasitics of
+``signoff run --only parasitics`` on it (``build/signoff/base``), and writes
+variant ``eco``.
+The second takes ``eco`` and its own sign-off parasitics
+(``build/signoff/eco``), and writes variant ``eco2``.
 ``scripts/gds_fill.py`` writes the sealed and filled ``horsefly_rx.gds`` from
-the ECO's ``6_final.gds``, as for the base variant.
+``eco2/6_final.gds``, and the sign-off configuration reads ``eco2`` unless
+told otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -753,3 +761,31 @@ untouched, and the kit's DRC deck was not run on the ECO's GDS.
 The open check was seen to stop the stage on the first trial's database,
 naming the three open trunks, and the stage refused a database written after
 an extraction.
+
+On run 08, the frozen design, the two rounds of ``make signoff`` gave by
+sign-off (worst of the four modes, ``runs/run08.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 08
+     - after two rounds
+   * - setup, slow
+     - -0.390 ns (1 endpoint)
+     - +0.206 ns
+   * - hold
+     - -1.159 ns (shift, slow, 19 endpoints)
+     - +0.094 ns (fast)
+   * - slew, capacitance, fanout misses
+     - 12, 0, 0
+     - 0, 0, 0
+   * - cells added, resized
+     -
+     - 160, 3
+   * - run time
+     -
+     - 73 and 20 min (the ECO script alone)
+
+The kit's DRC deck and LVS pass on the sealed and filled GDS of the second
+round, and the clock slew at the typical corner is 111.5 ps.

@@ -398,6 +398,9 @@ the final netlist of run 05, from three random starts and from all ones,
 and every run passed, memory BIST included.
 The scan shift simulation of the same netlist found chains of 658 (five),
 659, 993 and 58 flops, 5,000 in all.
+On the final netlist of run 08 after its two ECO rounds (``runs/run08.rst``)
+the gate simulation of the eleven runs passes again, and the scan shift
+simulation finds chains of 701 (five), 702, 993 and 58 flops, 5,258 in all.
 
 The sign-off tool's own mutant check runs the eleven runs on mutated RTL.
 It catches 26 of the 30 mutants drawn over all modules (the bar is 26) and
@@ -435,8 +438,8 @@ overflow run, which it fails with sb_slot set in round 83.
 Mutant 13, a lost reset on bit 14 of the frame-error count's synchronizer,
 is caught by the chip_reset run, in which the pin resets every flop in test
 mode with core_clk stopped.
-All runs together cover 99.4% of the RTL's lines and 97.3% of its branches
-(sign-off coverage check, commit 0d84995); it runs in CI.
+All runs together cover 99.4% of the RTL's lines and 97.9% of its branches
+(sign-off coverage check in the whole run on run 08); it runs in CI.
 
 Electromigration and utilization checks
 ---------------------------------------
@@ -502,6 +505,9 @@ read:
 * a row count other than the number of resistors in PSM's log beside the
   current file
 
+On run 08 after its two ECO rounds the check passes with a worst of 0.450
+of the limit on Metal1 (813,427 rows as 605,733 wire segments and 38,942
+via arrays).
 Run 05 (``build/run05``) passes, with 1,907,734 rows checked as 1,642,201 wire
 segments and 40,452 via arrays in about a minute:
 
@@ -618,6 +624,7 @@ Run 05 reads 691,573 um2 of 42,319 cells and 1,060,054 um2 of eight macros
 over a 2,499.84 x 1,406.16 um core (3,515,175 um2), which is 49.83%, the
 figure of the sign-off report, and fails the 51.0 to 53.0% band.
 It passes with ``--band 49.0 51.0``.
+Run 08 after its two ECO rounds reads 52.38% and passes.
 
 ``tests/checks/run.sh`` runs both checks in about ten seconds on two small
 databases that it builds with OpenROAD.

@@ -108,3 +108,82 @@ Both are the ECO stage's work.
 Bench, gate simulation on both netlists (eleven runs), equivalence,
 crossings, placement, grid, macros, antenna and power pass.
 The routing check fails only top_layer on the 44 bond pads.
+
+ECO rounds
+----------
+
+The two rounds of ``flow/eco.tcl`` that ``make signoff`` now runs after the
+routed run were run on run 08 (variants ``eco`` and ``eco2`` in the run's
+work area), each against the sign-off parasitics of its own input.
+``reports/.../eco/eco.rpt`` and ``eco2/eco.rpt`` give, by the ECO's own
+timing (functional constraints with a 0 ns board input hold)::
+
+   before   slow  setup  -0.390 ns (1 endpoints)  hold  -1.159 ns (19 endpoints)  slew 12  cap 0  fanout 4
+   before   fast  setup   4.674 ns (0 endpoints)  hold  -0.541 ns (35 endpoints)  slew 0  cap 0  fanout 4
+   repaired slow  setup   0.211 ns (0 endpoints)  hold   0.204 ns (0 endpoints)  slew 0  cap 0  fanout 0
+   repaired fast  setup   4.674 ns (0 endpoints)  hold   0.100 ns (0 endpoints)  slew 0  cap 0  fanout 0
+   156 cells added, 3 resized, 0 removed, 196 nets routed again
+
+   before   slow  setup   0.206 ns (0 endpoints)  hold   0.210 ns (0 endpoints)  slew 0  cap 0  fanout 1
+   before   fast  setup   4.668 ns (0 endpoints)  hold   0.057 ns (0 endpoints)  slew 0  cap 0  fanout 1
+   4 cells added, 0 resized, 0 removed, 54 nets routed again
+
+The first round added 148 hold delay cells, three sg13g2_buf_8 beside weak
+drivers and five small buffers, and sized up the a21oi_1 of the BIST compare
+path.
+Its detailed routing took 32 minutes, and antenna repair two more routing
+rounds and 38 minutes, on a machine shared with two other runs.
+The second round routed in 17 minutes with no antenna violation.
+Both ended with 0 router violations, 0 antenna violations and no open net.
+
+The whole sign-off run on the second round's sealed and filled GDS
+(``scripts/signoff_checks`` on ``eco2``, with ``--record``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before the ECO
+     - after two rounds
+   * - setup, slow (worst mode)
+     - -0.390 ns
+     - +0.206 ns (u_loop_update.error_a to loop_next)
+   * - hold, fast (worst mode)
+     - -1.159 ns (shift, slow)
+     - +0.094 ns (u_tracker.samples to samples2)
+   * - slew, capacitance, fanout misses
+     - 12, 0, 0
+     - 0, 0, 0
+   * - clock slew, typ
+     - passes
+     - 111.5 ps (at most 150)
+   * - power on the workload
+     - 41.82 mW
+     - 41.77 mW
+   * - IR drop VDD / VSS
+     - 0.29% / 0.20%
+     - 0.31% / 0.22%
+   * - core_clk, port_clk, spi_sck insertion
+     - 3.249, 2.571, 1.878 ns
+     - 3.234, 2.578, 1.878 ns
+   * - EM, worst of the limit
+     - 0.540 (Metal1)
+     - 0.450 (Metal1)
+   * - utilization
+     - 52.30%
+     - 52.38%
+
+drc (51 minutes) and lvs pass on the final GDS, as do gate simulation on
+both netlists, mutants, coverage, equivalence and the crossings.
+Every own check passes: eight scan chains shift through 5,258 flops (701
+in five chains, 702, 993 and 58), the four-state reset check, the trunks
+and the three above.
+The run failed only on the pending rows for setup, hold, electrical and
+record, under which nothing failed any more, and routing stays open on
+top_layer for the 44 bond pads.
+Its test files were not one commit: the overflow case changed while the run
+was under way, after bench and gate simulation and before the mutants.
+A second whole run on the same database at commit 882922a, with those
+rows removed, checks the record.
+
+.. image:: pictures/run08_eco2.png

@@ -7,66 +7,88 @@ board port, demodulates the inbound H-CPM bursts of every channel with a
 index per state, two tracebacks), detects neighbour sites' H-DQPSK on
 channels in monitor mode, and returns two 4-bit soft bits per channel and
 symbol.
-It runs at 115.2 MHz, with about 31,600 standard cells and eight SRAM macros,
+It runs at 115.2 MHz, with about 32,100 standard cells (not counting
+buffers) and eight SRAM macros,
 flat inside a 64-pad ring, built with OpenROAD-flow-scripts and the Tcl hooks
 in `flow/`.
 
-![Run 07 after global routing: the window strip's pins face south, towards the prefilter](runs/pictures/run07_grt.png)
+![Run 08 after two ECO rounds: the window strip in the middle, its crossings on TopMetal1](runs/pictures/run08_eco2.png)
 
-The design is **not signed off**.
+The design is **not signed off**: the only open item of the sign-off is
+routing top_layer, where the locked limit counts the bond pads' TopMetal2
+pins as signal routing (below).
 The RTL is frozen at commit 86bc4a6, and the outline is fixed from 52%
-utilization: core 2.50 x 1.368 mm, die 3.22 x 2.088 mm (6.72 mm2).
-Run 07 takes that RTL and outline through global routing with no overflow,
-but its detailed routing stalled at 62 violations over a window macro and was
-stopped; run 08 repeats it with Metal4 blocked over the macros and was at 74
-violations after six passes when this README was written (`runs/run07.rst`).
-The last routed and streamed database is run 05's, of the RTL of commit
-53441db; no whole `signoff run` has been made yet.
-Figures below name their run and commit.
+utilization: core 2.50 x 1.368 mm, die 3.22 x 2.088 mm
+(die_area_um2 = 6,723,360).
+The final database is run 08 after the two ECO rounds of `make signoff`
+(flow variant `eco2`, `runs/run08.rst`), streamed with seal ring and fill.
+Its whole `signoff run` (started at commit 253b4df, record in
+`runs/signoff.csv`) passed every check but routing
+top_layer and the pending rows that it then showed to be stale; those rows
+left `signoff/pending` at commit 882922a.
+Figures below name their run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 115.2 MHz (8.68 ns) | run 07 at the tree: +0.013 ns (placement estimate); global route estimate -0.321 ns; run 05 signed-off timing: -0.839 ns in the prefilter, fixed in the RTL since | runs/run07.rst, runs/run05.rst |
-| hold | no negative slack | run 07 repaired at the tree and global route (+0.05 ns margin), scan inputs included; run 05 sign-off -1.946 ns on scan_in | runs/run07.rst |
-| channel capacity | 96 channels or more | 126 (152 cycles per channel-symbol) | bench, workload run, commit 86bc4a6 |
+| core_clk | 115.2 MHz (8.68 ns) | setup +0.206 ns at slow_1p08V_125C, worst of the four modes | sign-off slack, run 08 after ECO |
+| hold | no negative slack | +0.094 ns at fast_1p32V_m40C, worst of the four modes | sign-off slack, run 08 after ECO |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over | sign-off electrical, run 08 after ECO |
+| clock slew | at most 150 ps | 111.5 ps at typ_1p20V_25C | sign-off clocks, run 08 after ECO |
+| channel capacity | 96 channels or more | 126 (152 cycles per channel-symbol) | bench, workload run |
 | cells | about 32,000 | 32,130 without buffers (41,039 with) at RTL freeze | doc/specification.rst, RTL freeze |
-| bench | every run passes | 10 of 10 runs pass | `signoff run --only bench`, 86bc4a6 |
-| coverage | 90% of lines and branches | 99.4% of lines, 97.3% of branches | `signoff run --only coverage`, 86bc4a6 |
-| mutants | 85% of 30, 70% of 20 control | 83% (25 of 30), control passed | signoff/pending |
-| utilization at RTL freeze | 52% | 50.45% at the tree on the first outline (run 06), from which the core was set to 52%; 50.2% placed on the new outline before the tree (run 07) | doc/specification.rst, Floorplan |
-| insertion delay | at most 3.5 ns per clock pad | run 07 at the tree: core_clk 3.493 ns, port_clk 2.862 ns, spi_sck 2.256 ns (placement estimate) | `scripts/check_clocks` |
-| static IR drop | at most 1.6% at peak | 0.33% (3.9 mV) at 37.7 mW, run 05 | sign-off ir |
-| EM at 1.25 x peak | under 60% of the DC limit | run 05: worst 0.705 of the limit (Metal1) | `scripts/check_em` |
-| DRC, LVS | clean | run 05 with seal ring and fill: drc passes (43 min), lvs passes (33 min) | `signoff run --only drc`, `--only lvs` |
-| gate simulation | every run on both netlists | run 05: pass, BIST included | sign-off gatesim |
-| equivalence, crossings | proved, listed | run 05: pass | sign-off logic |
-| scan | eight chains shift | run 05: all eight shift, 5,000 flops; run 07 has 5,265 in eight chains | `tests/scan/run.sh`, `scripts/check_floorplan` |
+| bench | every run passes | 11 of 11 runs pass | sign-off bench |
+| coverage | 90% of lines and branches | 99.4% of lines, 97.9% of branches | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 control | sign-off mutants, doc/verification.rst |
+| utilization | 52% at RTL freeze | 52.38% routed, cells and macros over the core | `scripts/check_utilization`, run 08 after ECO |
+| insertion delay | at most 3.5 ns per clock pad | core_clk 3.234 ns, port_clk 2.578 ns, spi_sck 1.878 ns | `scripts/check_clocks`, sign-off parasitics |
+| power | workload over four symbol periods | 41.77 mW at typ_1p20V_25C | sign-off power |
+| static IR drop | at most 1.6% | VDD 0.31%, VSS 0.22% | sign-off ir |
+| EM at 1.25 x current | under 60% of the DC limit | worst 0.450 of the limit (Metal1) | `scripts/check_em` |
+| DRC, LVS | clean | both pass on the sealed and filled GDS (drc 51 min) | sign-off drc, lvs |
+| gate simulation | every run on both netlists | pass, BIST included | sign-off gatesim |
+| equivalence, crossings | proved, listed | pass | sign-off logic |
+| scan | eight chains shift | all eight shift, 5,258 flops | `tests/scan/run.sh` on the final netlist |
 
 ## Status
 
 Closed: the specification, interface and design review (`doc/`); the
 bit-accurate reference model and its cases (`model/`, `tests/cases/`); the
 whole RTL at full size, frozen at commit 86bc4a6 (`rtl/`); the
-self-checking testbench with ten runs (`tb/`) and unit benches
+self-checking testbench with eleven runs (`tb/`) and unit benches
 (`tb/unit/`); constraints for the four modes (`constraints/`); the outline
-from 52% utilization; the flow through global routing on it (`flow/`),
-with the scan chains, the clock trees and their trunk rule; the GDS step
-with the seal ring and fill (`scripts/gds_fill.py`), whose density and DRC
-pass on run 05; the project's own checks (insertion delay, trunks, EM,
-utilization, scan shift, four-state reset), each seen to fail on a bad
-input; the ECO stage on the routed database (`flow/eco.tcl`); the
-clock-domain crossing list; coverage in CI.
+from 52% utilization; the flow from the RTL to detailed routing (`flow/`),
+with the scan chains, the clock trees and their trunk rule, and Metal4
+blocked over the macros; the two ECO rounds on the routed database
+(`flow/eco.tcl`); the GDS step with the seal ring and fill
+(`scripts/gds_fill.py`); the project's own checks (insertion delay, trunks,
+EM, utilization, scan shift, four-state reset), each seen to fail on a bad
+input and each passing on the final database; the clock-domain crossing
+list; coverage and mutants in CI; a whole `signoff run` of the final
+database, recorded.
 
-Open (each with its figure in `signoff/pending`):
-- detailed routing of the frozen design to no violations (runs 07 and 08),
-  and its GDS
-- a whole `signoff run` of the frozen design, and its record in
-  `runs/signoff.csv`
-- mutants at 83% against the 85% bar
-- the remaining timing, electrical and clock-slew misses, which the whole run
-  and the ECO stage are to settle
-- routing top_layer, where the locked limit counts the bond pads' TopMetal2
-  pins (the signal routing stays on TopMetal1 and below)
+Open:
+- routing top_layer (`signoff/pending`): the locked limit
+  top_layer = TopMetal1 counts the 44 signal pads, whose kit bond pads are
+  drawn on TopMetal2. No routed signal wire lies above TopMetal1, as the
+  requirements intend, so the limit misstates them and the item stays
+  pending.
+- `make signoff RECORD=1` from a clean checkout has not completed in one
+  piece. A run from a clean checkout of commit 072164d (then 65efbc8 for the
+  ECO chain) repeated run 08's detailed routing pass for pass and its first
+  ECO round cell for cell, but had not reached its own sign-off run when
+  this README was written. Run 08's figures come from the same commands run
+  stage by stage on run 07's database after the clock trees.
+
+Known weaknesses:
+- The carrier loop pulls in only from within about 0.08 turn of a multiple
+  of 1/3 turn (`doc/model.rst`, Performance).
+- The power-grid sizing current of the specification (100 mA) lies above the
+  measured 31 mA per net; the EM check uses the measured ir currents, as the
+  requirement states.
+- Mutant survivors 18, 21, 24, 30 and control 108 are listed with their
+  reasons in `doc/verification.rst`; two need a failing macro.
+- The bench runs take about 47 s together on this shared machine, above the
+  40 s that the sign-off tool advises.
 
 Carrier phase acquisition at the start of a burst is not part of the
 algorithm (`doc/model.rst`, Performance).
@@ -82,14 +104,14 @@ check of this project (its configuration is `signoff/horsefly_rx.toml`).
 |---|---|
 | `.ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make ci` | model checks, case agreement, unit benches, LANES cycle counts, four-state reset check, the own checks' and the fill script's self-tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its checks, the floorplan check and `signoff run --early` |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds` | the flow to that stage in `build/flow/`; a stage reruns when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds` | the flow to that stage in `build/flow/`, `gds` through the two ECO rounds; a stage reruns when the content of its inputs changes |
 | `make check-floorplan`, `make early` | the floorplan check and the early sign-off on the placed database |
 | `scripts/check_clocks DB SDC [SLOW.spef FAST.spef]` | insertion delay per clock pad |
 | `scripts/check_trunks ROUTED.def TECH.lef` | clock trunks at twice the minimum width |
 | `scripts/check_em IR DATABASE TECH.lef` | EM of every supply wire and via from the sign-off ir current files |
 | `scripts/check_utilization DATABASE` | cells and macros over the core, 51 to 53% |
-| `make eco` | the ECO stage (`flow/eco.tcl`) on the routed database against the parasitics of a sign-off run on it, into the flow variant `eco` |
-| `make signoff [RECORD=1]` | the flow to the sealed and filled GDS, the whole `signoff run` (with `--record`) and the project's own checks |
+| `make eco` | two rounds of the ECO stage (`flow/eco.tcl`) on the routed database, each against the sign-off parasitics of its input, into the flow variants `eco` and `eco2`, then the sealed and filled GDS |
+| `make signoff [RECORD=1]` | the flow and the ECO rounds to the sealed and filled GDS, the whole `signoff run` (with `--record`) and the project's own checks, on `eco2` |
 | `tests/checks/run.sh`, `tests/fill/run.sh` | the own checks and the fill script, each shown failing on bad inputs |
 | `tests/scan/run.sh [NETLIST]` | shift simulation through the eight scan chains of the final netlist |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
