@@ -624,6 +624,8 @@ The die adds 0.36 mm per side for the seal ring, bond pads, 180 um pads and
 the core ring.
 The 42 um come out of the south band, which held 26% of its free area in
 cells against 40% in the middle band.
+Routed and after its ECO rounds, run 08 on this outline holds 52.38% of the
+core in cells and macros.
 
 .. list-table::
    :header-rows: 1

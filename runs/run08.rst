@@ -184,6 +184,20 @@ top_layer for the 44 bond pads.
 Its test files were not one commit: the overflow case changed while the run
 was under way, after bench and gate simulation and before the mutants.
 A second whole run on the same database at commit 882922a, with those
-rows removed, checks the record.
+rows removed, gave SIGNOFF OPEN, with the record within its bounds::
+
+   PASS  electrical   37 of 37 items passed, 256 s
+   PASS  slack        78 of 78 items passed, 270 s
+   PASS  clocks       44 of 44 items passed, 701 s
+   OPEN  routing      5 of 6 items passed, 865 s
+   PASS  gatesim      22 of 22 items passed, 1197 s
+   PASS  lvs          25 of 25 items passed, 2379 s
+   PASS  mutants      2 of 2 items passed, 2570 s
+   PASS  drc          3 of 3 items passed, 2850 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN horsefly_rx (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+   signoff: 7 passed, 0 failed
+
+Every own check passed again in that run.
 
 .. image:: pictures/run08_eco2.png

@@ -22,10 +22,12 @@ utilization: core 2.50 x 1.368 mm, die 3.22 x 2.088 mm
 (die_area_um2 = 6,723,360).
 The final database is run 08 after the two ECO rounds of `make signoff`
 (flow variant `eco2`, `runs/run08.rst`), streamed with seal ring and fill.
-Its whole `signoff run` (started at commit 253b4df, record in
-`runs/signoff.csv`) passed every check but routing
-top_layer and the pending rows that it then showed to be stale; those rows
-left `signoff/pending` at commit 882922a.
+Its whole `signoff run` with `--record` (started at commit 253b4df) passed
+every check but routing top_layer and four pending rows that it showed to be
+stale.
+A second whole run at commit 882922a, with those rows removed, ends in
+SIGNOFF OPEN: 29 checks pass, routing is open on top_layer alone, the record
+is within its bounds, and the seven own checks of `make signoff` pass.
 Figures below name their run.
 
 | target | specification | measured | source |
