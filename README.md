@@ -75,11 +75,13 @@ Open:
   requirements intend, so the limit misstates them and the item stays
   pending.
 - `make signoff RECORD=1` from a clean checkout has not completed in one
-  piece. A run from a clean checkout of commit 072164d (then 65efbc8 for the
-  ECO chain) repeated run 08's detailed routing pass for pass and its first
-  ECO round cell for cell, but had not reached its own sign-off run when
-  this README was written. Run 08's figures come from the same commands run
-  stage by stage on run 07's database after the clock trees.
+  piece. A run from a clean checkout of commit 072164d (moved to 65efbc8 for
+  the ECO chain once its routing was done, and to 882922a for the sign-off
+  configuration and tests) repeated run 08's detailed routing
+  pass for pass and both ECO rounds cell for cell, with the same slack before
+  each round, and was in its own sign-off run when this README was written.
+  Run 08's figures come from the same commands run stage by stage on run 07's
+  database after the clock trees.
 
 Known weaknesses:
 - The carrier loop pulls in only from within about 0.08 turn of a multiple
