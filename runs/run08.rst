@@ -201,3 +201,16 @@ rows removed, gave SIGNOFF OPEN, with the record within its bounds::
 Every own check passed again in that run.
 
 .. image:: pictures/run08_eco2.png
+
+Clean checkout
+--------------
+
+``make signoff RECORD=1`` from a clean checkout (commit 072164d, moved to
+65efbc8 once its routing was done and to 882922a before its sign-off run)
+repeated run 08's detailed routing pass for pass and both ECO rounds with the
+same cells and slack, and ended with make's exit 0::
+
+   SIGNOFF OPEN horsefly_rx (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: 7 passed, 0 failed
+
+The figures that it recorded equal ``runs/signoff.csv``.

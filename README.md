@@ -28,6 +28,12 @@ stale.
 A second whole run at commit 882922a, with those rows removed, ends in
 SIGNOFF OPEN: 29 checks pass, routing is open on top_layer alone, the record
 is within its bounds, and the seven own checks of `make signoff` pass.
+`make signoff RECORD=1` from a clean checkout (commit 072164d, moved to
+65efbc8 for the ECO chain once its routing was done, and to 882922a for the
+sign-off configuration and tests) repeated run 08's routing pass for pass and
+both ECO rounds cell for cell, and its whole run ended in SIGNOFF OPEN
+(28 checks pass, routing open on top_layer alone) with a record equal to
+`runs/signoff.csv`; all seven own checks pass.
 Figures below name their run.
 
 | target | specification | measured | source |
@@ -74,14 +80,6 @@ Open:
   drawn on TopMetal2. No routed signal wire lies above TopMetal1, as the
   requirements intend, so the limit misstates them and the item stays
   pending.
-- `make signoff RECORD=1` from a clean checkout has not completed in one
-  piece. A run from a clean checkout of commit 072164d (moved to 65efbc8 for
-  the ECO chain once its routing was done, and to 882922a for the sign-off
-  configuration and tests) repeated run 08's detailed routing
-  pass for pass and both ECO rounds cell for cell, with the same slack before
-  each round, and was in its own sign-off run when this README was written.
-  Run 08's figures come from the same commands run stage by stage on run 07's
-  database after the clock trees.
 
 Known weaknesses:
 - The carrier loop pulls in only from within about 0.08 turn of a multiple
