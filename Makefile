@@ -21,7 +21,7 @@ CHECK_ENV = env DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) RESULTS
 
 STAMPS = build/stamps
 
-.PHONY: synth floorplan place detail-place cts grt route gds eco flow-ci check-floorplan early ci signoff clean FORCE
+.PHONY: synth floorplan place detail-place cts grt route gds eco flow-ci check-floorplan early ci signoff drc-extra clean FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -132,7 +132,16 @@ ci:
 	scripts/ci_checks
 
 # everything from the RTL through the ECO rounds to the sealed GDS, then the sign-off and the
-# project's own checks; hours on this machine (RECORD=1 renews runs/signoff.csv)
+# project's own checks; hours on this machine
+# (RECORD=1 renews runs/signoff.csv, RELEASE=1 applies the release bars)
 SIGNOFF_JOBS ?= 8
 signoff: $(FINAL)/$(DESIGN).gds
-	SIGNOFF_FLAGS="-j $(SIGNOFF_JOBS) $(if $(RECORD),--record)" scripts/signoff_checks $(FINAL)
+	SIGNOFF_FLAGS="-j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)" scripts/signoff_checks $(FINAL)
+
+# the kit's deck with its extra rules, which the sign-off leaves out (over an
+# hour on this die); the configuration differs from signoff/ in that key alone
+drc-extra: $(FINAL)/$(DESIGN).gds
+	mkdir -p build/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN).toml > build/drc_extra/$(DESIGN).toml
+	grep -q '^extra_rules = true$$' build/drc_extra/$(DESIGN).toml
+	signoff run build/drc_extra/$(DESIGN).toml --only drc -j 4 --out build/signoff/$(DESIGN).drc_extra

@@ -655,6 +655,13 @@ to it (with the pins facing north, run 06 carried about 400 more across and
 detailed routing stalled).
 Signals use Metal1 to Metal5 and TopMetal1, and TopMetal2 carries supply
 only.
+The kit's bond pad (bondpad_70x70) brings the pin of every signal pad up to
+TopMetal2, so the sign-off's routing limit is TopMetal2 and the rule is held
+by ``scripts/check_layers`` on the final database instead.
+It fails on any wire or via of a signal or clock net on TopVia2 or TopMetal2,
+and on any port pin there that does not lie on its own bond pad, so every
+TopMetal2 shape belongs to VDD or VSS.
+``make signoff`` runs it after the sign-off.
 
 Power grid
 ----------

@@ -5,8 +5,10 @@ cells = 64000
 [limits]
 ir_drop_pct = 1.6
 
+# the kit's bond pad reaches TopMetal2 on every signal pad, and the port rule
+# counts it; signal routing is held to TopMetal1 by the project's layer check
 [routing]
-top_layer = "TopMetal1"
+top_layer = "TopMetal2"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -85,3 +87,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_channel_capacity"
 min = 96
+
+# outline from 52% utilization at RTL freeze: die 3220 x 2088 um
+[[goal]]
+figure = "die_area_um2"
+max = 6723360

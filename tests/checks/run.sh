@@ -1,6 +1,6 @@
 #!/bin/sh
-# scripts/check_em and scripts/check_utilization, each on a small database
-# built here, must pass as built and fail on a spoiled copy
+# scripts/check_em, scripts/check_utilization and scripts/check_layers, each
+# on a small database built here, must pass as built and fail on a spoiled copy
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/checks
@@ -93,6 +93,28 @@ expect 1 utilization_default scripts/check_utilization $out/floor.odb
 holds utilization_default "46.45% is outside 51.0 to 53.0%"
 expect 0 utilization_band scripts/check_utilization $out/floor.odb --target 46.5 --band 46.0 47.0
 holds utilization_band "check_utilization: passed, 46.45% of the core"
+
+# a signal routed up to TopMetal1 beside a TopMetal2 strap, and one spoiled
+# copy for each way a signal can reach the supply layers
+for case in as_built signal_wire signal_via clock_strap port_off_pad no_supply unrouted; do
+    if ! CHECKS_OUT=$out openroad -python -no_splash -no_init -exit $here/layers.py $case > $out/layers_build_$case.log 2>&1; then
+        echo "checks: FAILED, the test database layers_$case was not built, see $out/layers_build_$case.log"
+        status=1
+    fi
+done
+expect 0 layers_as_built scripts/check_layers $out/layers_as_built.odb
+holds layers_as_built "check_layers: passed"
+expect 1 layers_signal_wire scripts/check_layers $out/layers_signal_wire.odb
+holds layers_signal_wire "MISS signal net moved has a wire on TopMetal2 at (120.000, 50.000)"
+expect 1 layers_signal_via scripts/check_layers $out/layers_signal_via.odb
+holds layers_signal_via "MISS signal net stack has a via TopVia2EWNS on TopVia2"
+expect 1 layers_clock_strap scripts/check_layers $out/layers_clock_strap.odb
+holds layers_clock_strap "MISS clock net clk has a special wire on TopMetal2"
+expect 1 layers_port_off_pad scripts/check_layers $out/layers_port_off_pad.odb
+holds layers_port_off_pad "MISS port rx_data_0 has a pin on TopMetal2 at (200.000, 100.000) off its bondpad_70x70"
+expect 2 layers_no_supply scripts/check_layers $out/layers_no_supply.odb
+expect 2 layers_unrouted scripts/check_layers $out/layers_unrouted.odb
+expect 2 layers_missing scripts/check_layers $out/layers_missing.odb
 
 [ $status -eq 0 ] && echo "checks: all passed" || echo "checks: FAILED"
 exit $status

@@ -75,11 +75,14 @@ list; coverage and mutants in CI; a whole `signoff run` of the final
 database, recorded.
 
 Open:
-- routing top_layer (`signoff/pending`): the locked limit
-  top_layer = TopMetal1 counts the 44 signal pads, whose kit bond pads are
-  drawn on TopMetal2. No routed signal wire lies above TopMetal1, as the
-  requirements intend, so the limit misstates them and the item stays
-  pending.
+- A whole `signoff run` under the current limits, which set routing
+  top_layer to TopMetal2 (the kit's bond pads reach it on every signal pad)
+  and add the outline as a goal. The routing check alone passes on the final
+  database under them (`signoff run --only routing`), and the specification's
+  layer rule, signals no higher than TopMetal1, is held by
+  `scripts/check_layers`, which passes there.
+- A bench run with a faulty macro for memory BIST, and the kit's extra DRC
+  rules on the final GDS.
 
 Known weaknesses:
 - The carrier loop pulls in only from within about 0.08 turn of a multiple
@@ -112,8 +115,10 @@ check of this project (its configuration is `signoff/horsefly_rx.toml`).
 | `scripts/check_trunks ROUTED.def TECH.lef` | clock trunks at twice the minimum width |
 | `scripts/check_em IR DATABASE TECH.lef` | EM of every supply wire and via from the sign-off ir current files |
 | `scripts/check_utilization DATABASE` | cells and macros over the core, 51 to 53% |
+| `scripts/check_layers DATABASE` | no signal or clock wire or via on TopVia2 or TopMetal2, port pins there only on their bond pads |
+| `make drc-extra` | the kit's DRC deck with its extra rules on the sealed GDS, which the sign-off leaves out |
 | `make eco` | two rounds of the ECO stage (`flow/eco.tcl`) on the routed database, each against the sign-off parasitics of its input, into the flow variants `eco` and `eco2`, then the sealed and filled GDS |
-| `make signoff [RECORD=1]` | the flow and the ECO rounds to the sealed and filled GDS, the whole `signoff run` (with `--record`) and the project's own checks, on `eco2` |
+| `make signoff [RECORD=1] [RELEASE=1]` | the flow and the ECO rounds to the sealed and filled GDS, the whole `signoff run` (with `--record`) and the project's own checks, on `eco2` |
 | `tests/checks/run.sh`, `tests/fill/run.sh` | the own checks and the fill script, each shown failing on bad inputs |
 | `tests/scan/run.sh [NETLIST]` | shift simulation through the eight scan chains of the final netlist |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
