@@ -126,7 +126,7 @@ early: $(RESULTS)/3_6_place_repair_timing.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_6_place_repair_timing.odb --out build/signoff/$(DESIGN).early
 
 clean:
-	rm -rf $(WORK) build/signoff/$(DESIGN).early build/signoff/base build/signoff/eco
+	rm -rf $(WORK) build/signoff/$(DESIGN).early build/signoff/base build/signoff/eco $(VIEWS)
 
 ci:
 	scripts/ci_checks
@@ -145,3 +145,60 @@ drc-extra: $(FINAL)/$(DESIGN).gds
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN).toml > build/drc_extra/$(DESIGN).toml
 	grep -q '^extra_rules = true$$' build/drc_extra/$(DESIGN).toml
 	signoff run build/drc_extra/$(DESIGN).toml --only drc -j 4 --out build/signoff/$(DESIGN).drc_extra
+
+# views for integration, from the final database and the sign-off's extraction; each
+# step prints its time and keeps its log in build/views/logs, and make -j4 views runs
+# the corners and modes side by side
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+VIEWS = build/views
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES = func shift capture mbist
+VIEW_STEP = scripts/views/step $(VIEWS)/logs
+VIEW_ENV = env VIEW_ODB=$(abspath $(FINAL)/6_final.odb) VIEW_OUT=$(abspath $(VIEWS)) \
+    VIEW_WORK=$(abspath $(VIEWS)/work) VIEW_ROOT=$(CURDIR)
+VIEW_OPENROAD = openroad -no_splash -no_init -exit -threads 1
+
+.PHONY: views views-inputs views-gds views-spef views-lef views-netlists views-liberty views-sdc \
+    $(VIEW_CORNERS:%=views-liberty-%) $(VIEW_MODES:%=views-sdc-%)
+
+views: views-gds views-spef views-lef views-netlists views-liberty views-sdc
+	@$(VIEW_STEP) summary scripts/views/summary $(VIEWS) $(DESIGN)
+	@cat $(VIEWS)/logs/summary.log
+	@echo "views: all done in $$(( $$(date +%s) - $$(cat $(VIEWS)/work/start) )) s"
+
+# the timing views read a copy of the constraints without set_driving_cell
+views-inputs:
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/logs $(VIEWS)/work/constraints
+	date +%s > $(VIEWS)/work/start
+	@$(VIEW_STEP) inputs scripts/views/inputs $(FINAL)/6_final.odb $(FINAL)/$(DESIGN).gds \
+	    $(VIEW_CORNERS:%=$(SIGNOFF_OUT)/parasitics/%.spef) $(VIEW_MODES:%=constraints/%.sdc)
+	cp constraints/*.sdc $(VIEWS)/work/constraints/
+	sed '/^set_driving_cell/d' constraints/ports.sdc > $(VIEWS)/work/constraints/ports.sdc
+	! grep -n set_driving_cell $(VIEWS)/work/constraints/*.sdc
+
+views-gds: views-inputs
+	@$(VIEW_STEP) gds cp $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN).gds
+
+views-spef: views-inputs
+	@$(foreach corner,$(VIEW_CORNERS),$(VIEW_STEP) spef_$(corner) \
+	    cp $(SIGNOFF_OUT)/parasitics/$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).spef &&) true
+
+views-lef: views-inputs
+	@$(VIEW_STEP) lef $(VIEW_ENV) $(VIEW_OPENROAD) scripts/views/abstract.tcl
+
+views-netlists: views-inputs
+	@$(VIEW_STEP) netlists $(VIEW_ENV) $(VIEW_OPENROAD) scripts/views/netlists.tcl
+	@$(VIEW_STEP) check_lvs_netlist scripts/check_lvs_netlist $(VIEWS)/$(DESIGN).cdl $(FINAL)/6_final.odb
+
+views-liberty: $(VIEW_CORNERS:%=views-liberty-%)
+
+$(VIEW_CORNERS:%=views-liberty-%): views-liberty-%: views-inputs
+	@$(VIEW_STEP) liberty_$* $(VIEW_ENV) VIEW_CORNER=$* VIEW_SPEF=$(abspath $(SIGNOFF_OUT)/parasitics/$*.spef) \
+	    VIEW_CONSTRAINTS=$(abspath $(VIEWS)/work/constraints) $(VIEW_OPENROAD) scripts/views/timing.tcl
+
+# the SDC is the same at every corner, so the slow one's Liberty serves
+views-sdc: $(VIEW_MODES:%=views-sdc-%)
+
+$(VIEW_MODES:%=views-sdc-%): views-sdc-%: views-inputs
+	@$(VIEW_STEP) sdc_$* $(VIEW_ENV) VIEW_CORNER=slow_1p08V_125C VIEW_MODE=$* $(VIEW_OPENROAD) scripts/views/sdc.tcl

@@ -1,6 +1,6 @@
 #!/bin/sh
-# scripts/check_em, scripts/check_utilization and scripts/check_layers, each
-# on a small database built here, must pass as built and fail on a spoiled copy
+# the own checks (EM, utilization, LVS netlist, layers), each on a small
+# database built here, must pass as built and fail on a spoiled copy
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/checks
@@ -37,8 +37,9 @@ holds() {
 # with the current files of PSM
 cd "$root"
 if ! CHECKS_OUT=$out openroad -no_splash -no_init -exit $here/grid.tcl > $out/grid.log 2>&1 \
-        || ! CHECKS_OUT=$out openroad -no_splash -no_init -exit $here/floor.tcl > $out/floor.log 2>&1; then
-    echo "checks: FAILED, the test databases were not built, see $out/grid.log and $out/floor.log"
+        || ! CHECKS_OUT=$out openroad -no_splash -no_init -exit $here/floor.tcl > $out/floor.log 2>&1 \
+        || ! CHECKS_OUT=$out openroad -no_splash -no_init -exit $here/pads.tcl > $out/pads.log 2>&1; then
+    echo "checks: FAILED, the test databases were not built, see $out/grid.log, $out/floor.log and $out/pads.log"
     exit 1
 fi
 
@@ -93,6 +94,29 @@ expect 1 utilization_default scripts/check_utilization $out/floor.odb
 holds utilization_default "46.45% is outside 51.0 to 53.0%"
 expect 0 utilization_band scripts/check_utilization $out/floor.odb --target 46.5 --band 46.0 47.0
 holds utilization_band "check_utilization: passed, 46.45% of the core"
+
+# a small pad ring with bond pads, fillers and a diode, its netlist written
+# by the script of make views
+expect 0 lvs_netlist_written env VIEW_ODB=$out/pads.odb VIEW_OUT=$out/views VIEW_WORK=$out/views/work \
+    openroad -no_splash -no_init -exit scripts/views/netlists.tcl
+holds lvs_netlist_written "11 instances, empty subcircuits for bondpad_70x70"
+netlist=$out/views/pads.cdl
+expect 0 lvs_netlist_as_written scripts/check_lvs_netlist $netlist $out/pads.odb
+holds lvs_netlist_as_written "check_lvs_netlist: passed, 11 instances and 6 ports of pads"
+
+sed '/^Xu_fill /d' $netlist > $out/lost_instance.cdl
+expect 1 lvs_netlist_lost_instance scripts/check_lvs_netlist $out/lost_instance.cdl $out/pads.odb
+holds lvs_netlist_lost_instance "instance missing from the netlist: u_fill"
+
+sed '/^\.SUBCKT pads /s/ dout / data_out /' $netlist > $out/renamed_port.cdl
+expect 1 lvs_netlist_renamed_port scripts/check_lvs_netlist $out/renamed_port.cdl $out/pads.odb
+holds lvs_netlist_renamed_port "port missing from the netlist: dout"
+
+sed '/^\.ENDS pads/,$d' $netlist > $out/cut_short.cdl
+expect 1 lvs_netlist_cut_short scripts/check_lvs_netlist $out/cut_short.cdl $out/pads.odb
+holds lvs_netlist_cut_short "has no .ENDS"
+
+expect 2 lvs_netlist_missing scripts/check_lvs_netlist $out/none.cdl $out/pads.odb
 
 # a signal routed up to TopMetal1 beside a TopMetal2 strap, and one spoiled
 # copy for each way a signal can reach the supply layers
