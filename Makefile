@@ -21,7 +21,7 @@ CHECK_ENV = env DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) RESULTS
 
 STAMPS = build/stamps
 
-.PHONY: synth floorplan place detail-place cts grt route gds eco flow-ci check-floorplan early ci signoff drc-extra clean FORCE
+.PHONY: synth floorplan place detail-place cts grt route gds eco flow-ci check-floorplan early ci signoff drc-extra clean reports bonding-table FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -202,3 +202,74 @@ views-sdc: $(VIEW_MODES:%=views-sdc-%)
 
 $(VIEW_MODES:%=views-sdc-%): views-sdc-%: views-inputs
 	@$(VIEW_STEP) sdc_$* $(VIEW_ENV) VIEW_CORNER=slow_1p08V_125C VIEW_MODE=$* $(VIEW_OPENROAD) scripts/views/sdc.tcl
+
+# reports of the final database and its sign-off outputs, into build/reports
+# (FINAL and SIGNOFF_OUT may name another run)
+REPORTS = build/reports
+REPORT_JOBS ?= 4
+REPORT_MODES = func shift capture mbist
+REPORT_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+REPORT_STEP = scripts/report_step $(REPORTS)/steps
+TECH_LEF = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef
+
+# Liberty per corner as the sign-off reads it, with the kit's SRAM views of the fast corner at -55 C
+KIT_LIB = $(FLOW_HOME)/platforms/$(PLATFORM)/lib
+IO_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+LIBS_slow_1p08V_125C = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(IO_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $(SRAMS:%=$(SRAM_LIB)/%_slow_1p08V_125C.lib)
+LIBS_typ_1p20V_25C = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(IO_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $(SRAMS:%=$(SRAM_LIB)/%_typ_1p20V_25C.lib)
+LIBS_fast_1p32V_m40C = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(IO_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $(SRAMS:%=$(SRAM_LIB)/%_fast_1p32V_m55C.lib)
+
+TIMING_RUNS = $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(REPORTS)/timing/$(mode).$(corner)/slack.tsv))
+
+reports:
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j $(REPORT_JOBS) $(REPORTS)/summary.txt && \
+	    echo "reports: $(REPORTS)/summary.txt after $$(( $$(date +%s) - start )) s"
+
+# one OpenROAD session per mode and corner
+define timing_run
+$(REPORTS)/timing/$(1).$(2)/slack.tsv: $(FINAL)/6_final.odb $(SIGNOFF_OUT)/parasitics/$(2).spef $(LIBS_$(2)) \
+        $(CONSTRAINTS) scripts/report_timing.tcl scripts/report_step
+	rm -rf $$(@D)
+	$(REPORT_STEP) timing.$(1).$(2) env HORSEFLY_CONSTRAINTS=$(CURDIR)/constraints REPORT_OUT=$$(@D) \
+	    REPORT_ODB=$(FINAL)/6_final.odb REPORT_SPEF=$(SIGNOFF_OUT)/parasitics/$(2).spef \
+	    REPORT_SDC=constraints/$(1).sdc REPORT_LIBS="$(LIBS_$(2))" \
+	    $(OPENROAD) -threads 1 scripts/report_timing.tcl
+endef
+$(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(eval $(call timing_run,$(mode),$(corner)))))
+
+$(REPORTS)/timing.txt: $(TIMING_RUNS) $(SIGNOFF_OUT)/report.json signoff/$(DESIGN).toml signoff/$(DESIGN).limits.toml scripts/reports.py
+	$(REPORT_STEP) timing_tables python3 scripts/reports.py timing $(REPORTS)/timing $(SIGNOFF_OUT)/report.json \
+	    --toml signoff/$(DESIGN).limits.toml signoff/$(DESIGN).toml --modes $(REPORT_MODES) --corners $(REPORT_CORNERS) \
+	    --database $(FINAL)/6_final.odb \
+	    --out $@ --json $(REPORTS)/timing.json
+
+# the committed table must be the one of the final database
+$(REPORTS)/bonding_table.csv: $(FINAL)/6_final.odb doc/bonding_table.csv scripts/bonding_table.py scripts/report_step
+	$(REPORT_STEP) bonding_table scripts/bonding_table $(FINAL)/6_final.odb --csv $@.new
+	tail -n +2 doc/bonding_table.csv > $@.committed
+	tail -n +2 $@.new | cmp -s - $@.committed || \
+	    { echo "reports: doc/bonding_table.csv differs from $(FINAL)/6_final.odb, run make bonding-table"; exit 1; }
+	mv $@.new $@
+	rm $@.committed
+
+$(REPORTS)/ir.txt: $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(SIGNOFF_OUT)/ir/VDD.current.csv \
+        $(SIGNOFF_OUT)/ir/VSS.current.csv $(REPORTS)/bonding_table.csv signoff/$(DESIGN).limits.toml scripts/reports.py
+	$(REPORT_STEP) ir python3 scripts/reports.py ir $(SIGNOFF_OUT)/ir $(REPORTS)/bonding_table.csv \
+	    --limits signoff/$(DESIGN).limits.toml --out $@ --json $(REPORTS)/ir.json
+
+$(REPORTS)/em.txt: $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv $(FINAL)/6_final.odb \
+        scripts/check_em.py scripts/report_step
+	$(REPORT_STEP) em scripts/check_em $(SIGNOFF_OUT)/ir $(FINAL)/6_final.odb $(TECH_LEF)
+	cp $(REPORTS)/steps/em.log $@
+
+$(REPORTS)/summary.txt: $(REPORTS)/timing.txt $(REPORTS)/ir.txt $(REPORTS)/em.txt $(REPORTS)/bonding_table.csv
+	python3 scripts/reports.py summary $(REPORTS) $(SIGNOFF_OUT)/report.json --database $(FINAL)/6_final.odb \
+	    --signoff $(SIGNOFF_OUT) --out $@
+
+bonding-table: $(FINAL)/6_final.odb
+	scripts/bonding_table $< --csv doc/bonding_table.csv --rst doc/bonding_table.rst

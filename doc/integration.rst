@@ -5,7 +5,6 @@ Horsefly-RX is built flat in IHP SG13G2 with OpenROAD-flow-scripts (ORFS).
 The core of standard cells and eight SRAM macros sits inside a ring of 64
 pads, and the flow runs from the RTL list of ``design.json`` through
 synthesis, floorplan, power grid, scan insertion and placement.
-This document records how the chip is put together and how it is built.
 Pins and timing at the pins are specified in ``interface.rst``, the
 floorplan regions and the modes in ``specification.rst``.
 
@@ -83,6 +82,35 @@ otherwise be removed.
 The I/O cells are excluded from mapping and repair (DONT_USE_CELLS), so that
 ABC and the resizer never use an input pad as a buffer, and no port is
 buffered (DONT_BUFFER_PORTS).
+
+Bonding table
+~~~~~~~~~~~~~
+
+The bonding table is generated from the final database by
+``scripts/bonding_table`` (``make bonding-table``), which writes
+``doc/bonding_table.csv`` for the package and bonding drawings and
+``doc/bonding_table.rst``, included below.
+Pads are numbered counter-clockwise from the south-west corner of the die.
+Positions are the centres of the 70 um bond pads, in um from the die's
+south-west corner.
+Every signal pad belongs to the I/O supply (IOVDD, IOVSS), and only the VDD
+and VSS pads feed the core.
+
+The script stops with exit status 1, and writes no table, if the ring
+differs from ``interface.rst`` in its number of pads, on any side or of any
+supply, or if an input or an output is on another pad cell.
+On the final database (run 08 after two ECO rounds) it passes.
+A copy of that database without u_pad_rx_data_3 and its bond pad was
+refused with "63 pads, 64 expected" and "south side has 21 pads, 22
+expected".
+``make reports`` generates the table again and stops if it differs from the
+committed one.
+``tests/checks/run.sh``, which ``make ci`` runs, reads the committed CSV back
+as a pad list (``--pads``) and expects the same rows in both files, and it
+expects exit status 1 on copies with rx_data[3] removed, vdd_e1 moved to the
+north side, vss_w1 turned into a VDD pad and sb_valid on a 4 mA pad.
+
+.. include:: bonding_table.rst
 
 Floorplan
 ---------
@@ -227,6 +255,147 @@ middle of the core, with the TopMetal2 straps left out:
 The sum is 14.8 mV, 1.24% of 1.2 V, under the 1.6% limit.
 At 1.25 times the peak it is 18.5 mV, 1.54%, under 2%.
 
+Supply currents and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the sign-off run of the final database (run 08
+after two ECO rounds, ``report.json`` of ``signoff run``) and from
+``make reports`` on its outputs (``build/reports/ir.txt`` and ``em.txt``).
+Power is computed at typ_1p20V_25C in the func mode, with the activity of
+the bench run test=workload over four symbol periods (666.6 us, from 3.361 ms
+to 4.027 ms of the run).
+That activity comes from a run without cell delays, so glitch power is left
+out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+   * - whole chip
+     - 41.77 mW
+   * - internal, switching, leakage
+     - 31.25, 10.51, 0.013 mW
+   * - clock network
+     - 21.02 mW
+   * - sequential cells
+     - 16.69 mW
+   * - combinational cells
+     - 3.62 mW
+   * - macros
+     - 0.35 mW
+   * - pad cells, core side
+     - 0.09 mW
+
+At 1.2 V the chip draws 34.8 mA on each core rail.
+The sign-off's static ir check feeds each net at its six bond pads, and the
+current that leaves each bond pad in its current files is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad
+     - VDD
+     - pad
+     - VSS
+   * - 23, vdd_e0 (east)
+     - 6.21 mA
+     - 24, vss_e0 (east)
+     - 9.14 mA
+   * - 36, vdd_e1 (east)
+     - 8.55 mA
+     - 37, vss_e1 (east)
+     - 7.21 mA
+   * - 39, vdd_n1 (north)
+     - 1.22 mA
+     - 38, vss_n1 (north)
+     - 0.47 mA
+   * - 51, vdd_n0 (north)
+     - 2.59 mA
+     - 50, vss_n0 (north)
+     - 0.23 mA
+   * - 53, vdd_w1 (west)
+     - 8.71 mA
+     - 52, vss_w1 (west)
+     - 8.59 mA
+   * - 64, vdd_w0 (west)
+     - 7.45 mA
+     - 63, vss_w0 (west)
+     - 9.10 mA
+   * - all six
+     - 34.73 mA
+     - all six
+     - 34.73 mA
+
+The pads' own current is left out of these files.
+The east and west pads carry most of the current, and vss_e0 carries 26% of
+its rail where the sizing above assumed one sixth.
+At the sizing current of 125 mA it would carry 33 mA, and the TopMetal1
+ring beside it 2.2 mA/um, still far under the 9.0 mA/um allowed.
+
+The static drop is 3.665 mV on VDD (0.305%) at
+clkbuf_7_23__f_core_clk_core_regs (1585.2, 1008.75 um) and 2.642 mV on VSS
+(0.220%) at clkbuf_7_19__f_core_clk_core_regs (1545.4, 1005.9 um), against
+the limit of 1.6% (19.2 mV).
+Both lie in the middle of the core, where the estimate above puts the worst
+point.
+Scaled to 34.8 mA, the estimate's 14.8 mV becomes 5.2 mV, above the
+measured figure because it leaves out the TopMetal2 straps.
+
+``scripts/check_em`` holds every supply wire and via at 1.25 times the ir
+currents against 60% of DCCURRENTDENSITY.
+The worst of each layer, as a fraction of that allowance, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - worst wire or via
+     - current
+   * - Metal1
+     - 0.450, 0.26 um wide at (1236.3, 1039.5)
+     - 56.2 uA
+   * - Via1, Via2, Via3
+     - 0.025, 24 cuts at (1625.1, 1009.0)
+     - 115 uA
+   * - Metal2
+     - 0.040
+     - 11.2 uA
+   * - Metal3
+     - 0.087
+     - 1.505 mA
+   * - Metal4
+     - 0.131
+     - 0.35 mA
+   * - Via4
+     - 0.031, 36 cuts
+     - 0.21 mA
+   * - Metal5
+     - 0.144
+     - 0.42 mA
+   * - TopVia1
+     - 0.030, 6 cuts
+     - 0.12 mA
+   * - TopMetal1
+     - 0.043
+     - 5.61 mA
+   * - TopVia2
+     - 0.027, 42 cuts
+     - 5.37 mA
+   * - TopMetal2
+     - 0.052
+     - 5.37 mA
+
+The current could therefore grow 2.2 times before the worst Metal1 piece
+meets the rule.
+
+IOVDD and IOVSS are not analysed by the sign-off, because they feed no logic
+cell.
+Their current is set by the board loads.
+A rising edge into 10 pF at 3.3 V draws 33 pC, and each of the six
+board-port outputs rises at most once per soft bit (1.152 million per
+second), so together they draw 0.23 mA at most on average.
+
 Modes and constraints
 ---------------------
 
@@ -329,6 +498,172 @@ load, although their delay tables reach it.
 Their pad pins are listed under ``[[timing.macro_pin]]`` in
 ``signoff/horsefly_rx.toml``.
 
+Board-level timing
+------------------
+
+The board port and the SPI target are timed at the pads.
+Delays count from the rising edge at the clock's own pad (port_clk or
+spi_sck), so the chip's clock insertion delay lies inside every path.
+An input delay is the board's clock-to-output time and flight time to the
+pad, and an output delay is what the board needs before its next edge.
+Each input is driven by sg13g2_buf_4 and each output drives 10 pF
+(``constraints/ports.sdc``).
+The table gives the delays of ``constraints/func.sdc``, which equal the
+``[[timing.port]]`` budgets of the sign-off configuration for these ports,
+and the worst slack over the three corners that ``make reports`` found on
+run 08 after two ECO rounds (``build/reports/timing.txt``).
+The capture and mbist modes give the same figures, except that the spi_csn
+hold slack is +0.529 ns in capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay min / max
+     - setup slack
+     - hold slack
+   * - rx_data, rx_valid, rx_frame
+     - port_clk, 34.72 ns
+     - 2.0 / 22.6 ns
+     - +8.945 ns (rx_valid, slow)
+     - +2.157 ns (rx_data[3], fast)
+   * - sb_ready
+     - port_clk
+     - 2.0 / 22.6 ns
+     - +7.280 ns (slow)
+     - +2.171 ns (fast)
+   * - sb_data, sb_valid, sb_slot
+     - port_clk
+     - 0.0 / 22.6 ns
+     - +3.382 ns (sb_data[0], slow)
+     - +2.293 ns (sb_valid, fast)
+   * - spi_csn, spi_mosi
+     - spi_sck, 100 ns
+     - 0 / 40 ns
+     - +53.579 ns (spi_mosi, slow)
+     - +0.171 ns (spi_csn, fast)
+   * - spi_miso
+     - spi_sck
+     - 0 / 40 ns
+     - +49.645 ns (slow)
+     - +2.158 ns (fast)
+
+A board input may thus arrive up to 22.6 ns plus its setup slack after the
+port_clk edge, and the inputs hold with a minimum delay of 0 ns as well (the
+shift mode times them so and finds +0.157 ns at the fast corner).
+sb_data, sb_valid and sb_slot change at their pads between 2.34 ns (fast
+corner) and 7.70 ns (slow corner) after the rising edge at the port_clk pad.
+The board therefore sees each value stable from 27.0 ns before its next
+edge to 2.34 ns after it, less its own clock skew and flight time.
+spi_miso changes between 2.21 ns and 7.35 ns after the rising edge at the
+spi_sck pad, so at 10 MHz the host samples it with 92.6 ns of setup.
+spi_csn resets the SPI shift logic asynchronously, and its hold slack is the
+removal check at those flops.
+Every setup slack is left after the clock's setup uncertainty (1.042 ns for
+port_clk, 3.0 ns for spi_sck).
+The port_clk tree reaches its latest sink after 2.578 ns
+(``scripts/check_clocks`` on the sign-off parasitics), under the 3 ns that
+the specification's budget allows.
+
+In the shift mode every pin is applied and strobed against 40 ns clocks
+with 0 / 12 ns delays.
+The worst setup slack is +18.390 ns (scan_out[0], slow) and the worst hold
+slack +0.157 ns (rx_data, fast).
+
+Power-up and reset
+------------------
+
+rst_n resets every flop asynchronously and is released through two-flop
+synchronizers in the core_clk and port_clk domains.
+Every register is reset by rst_n alone.
+In operation test_mode and scan_en are held at 0.
+The chip is brought up as follows:
+
+#. Ramp VDD (1.2 V) and IOVDD with rst_n low and spi_csn high.
+#. Start core_clk (115.2 MHz) and port_clk (28.8 MHz) and release rst_n.
+   Both clocks must run, because the release reaches each domain through
+   two of its flops.
+#. The datapath restarts.
+   It writes the initial words of u_context, u_survivor0 and u_survivor1 in
+   1,024 core_clk cycles (8.9 us), with STATUS[2] set.
+#. Configure the chip over SPI (mode 0, spi_sck at most 10 MHz, frames at
+   least 300 ns apart).
+   ID reads 0x4852.
+   MODE0 to MODE5 select the monitor channels, and IRQ_ENABLE the interrupts.
+#. Send the record stream, 576 bytes per instant with rx_frame on the first.
+   Raise slot_sync at least four port_clk cycles before the frame byte of
+   the first instant of a slot, and hold it high for three cycles or more.
+   Records are dropped until a record with the slot tag and the frame flag
+   arrives after the restart, and STATUS[7] is set once a tag is accepted.
+   Mode changes take effect at an accepted tag.
+#. Take soft bits with sb_ready.
+   Round t carries symbol t - 19 of every channel, so the first 19 rounds
+   after a restart (3.17 ms) carry erasures.
+
+The datapath soft reset (CTRL[0]) and the port soft reset (CTRL[1]) are each
+followed by the same restart, and after a port soft reset byte assembly
+resumes at the next rx_frame.
+Their effects are listed in ``interface.rst``, Resets.
+The bench holds rst_n low for about 300 ns at the start of every run, with
+spi_csn high.
+
+Memory BIST
+-----------
+
+A March C- test runs on all eight macros at core_clk.
+It is started over SPI and runs only while the datapath soft reset is held,
+because the macros forbid any access in the cycle before and after
+A_BIST_EN changes:
+
+#. Write CTRL = 0x0001 (datapath soft reset).
+#. Write CTRL = 0x0005 (BIST start with the soft reset still set).
+   A start while CTRL[0] is clear is refused: STATUS[6] is set and nothing
+   else happens.
+   An accepted start clears STATUS[4], STATUS[5], STATUS[6] and BIST_FAIL.
+#. Wait for STATUS[4], or for irq with IRQ_ENABLE[3] set.
+   The sign-off bench (run test=bist) sees the test done within 52.5 us.
+#. Read STATUS[5] and BIST_FAIL, and write 1 to IRQ_STATUS[3] to clear it.
+#. Write CTRL = 0x0000.
+   The datapath stays in reset until the test has ended, whatever CTRL[0]
+   says, and then restarts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - meaning
+   * - STATUS (0x02)
+     - [3]
+     - BIST busy
+   * -
+     - [4]
+     - BIST done
+   * -
+     - [5]
+     - BIST fail, one macro or more
+   * -
+     - [6]
+     - BIST refused
+   * - BIST_FAIL (0x0E)
+     - [0], [1], [2]
+     - u_window0, u_window1, u_window2 failed
+   * -
+     - [3]
+     - u_context failed
+   * -
+     - [4], [5]
+     - u_survivor0, u_survivor1 failed
+   * -
+     - [6], [7]
+     - u_softbit0, u_softbit1 failed
+   * - IRQ_STATUS (0x03)
+     - [3]
+     - BIST done, cleared by writing 1
+
+The mbist mode times the test at speed with the clocks of func.
+
 Scan
 ----
 
@@ -364,6 +699,75 @@ Each chain starts at its scan_in pad and ends at its scan_out pad through an
 AND gate with scan_en, so scan_out rests low outside shift and needs no
 timing in the other modes.
 The tie cells that held scan_out low in the RTL are removed.
+
+On the final netlist (run 08 after two ECO rounds) ``tests/scan/run.sh``
+shifts through all eight chains, 5,258 flops in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - pads
+     - flops
+   * - 0 to 3
+     - core_clk
+     - east
+     - 701 each
+   * - 4
+     - core_clk
+     - west
+     - 701
+   * - 5
+     - core_clk
+     - west
+     - 702
+   * - 6
+     - port_clk
+     - west
+     - 993
+   * - 7
+     - spi_sck
+     - west
+     - 58
+
+The tester drives the pins as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - test_mode
+     - scan_en
+     - clocks
+   * - shift
+     - 1
+     - 1
+     - core_clk, port_clk and spi_sck at 40 ns (25 MHz), each from its pad;
+       inputs applied and outputs strobed 12 ns into the cycle
+   * - capture
+     - 1
+     - 0
+     - functional periods (8.68, 34.72 and 100 ns)
+   * - operation, memory BIST
+     - 0
+     - 0
+     - functional periods
+
+test_mode bypasses every reset synchronizer with rst_n, masks the soft
+resets and lets scan_en enable every clock gate.
+rst_n therefore resets every flop directly in test mode and must be held
+high while patterns shift and capture.
+scan_out is low whenever scan_en is 0.
+
+The longest chain sets the shift length, 993 cycles per pattern, with the
+unload of each pattern overlapped with the load of the next.
+At 25 MHz a pattern takes 39.7 us of shift, plus its capture cycle.
+Eight balanced chains would hold 658 flops each and need 34% fewer cycles
+(26.3 us per pattern), but they would cross clock domains, which the
+specification's chains avoid.
+Within the domains, five core_clk chains of 842 flops and two port_clk
+chains of 497 would need 15% fewer cycles.
 
 Clock tree
 ----------
@@ -415,6 +819,11 @@ The top-level ``Makefile`` drives ORFS with the work area in
    * - ``make early``
      - ``signoff run signoff/horsefly_rx.toml --early`` on the repaired
        placement, into ``build/signoff/horsefly_rx.early``
+   * - ``make reports``
+     - ``build/reports`` from the final database and its sign-off outputs
+   * - ``make bonding-table``
+     - ``doc/bonding_table.csv`` and ``doc/bonding_table.rst`` from the final
+       database
    * - ``make clean``
      - removes ``build/flow``
 
@@ -447,6 +856,57 @@ orientation and strip of u_window1 and the cells in its keep-out, and
 exited with 1.
 ``scripts/flow_checks`` was seen to fail on a copy of ``flow.sdc`` with one
 ``get_ports`` of a port that does not exist.
+
+Reports
+~~~~~~~
+
+``make reports`` reads the final database (``$(FINAL)``, the ``eco2``
+results) and the outputs of the sign-off run on it (``$(SIGNOFF_OUT)``,
+``build/signoff/horsefly_rx``) and writes ``build/reports``.
+Both can name another run on the command line, for example
+``make reports FINAL=.../eco2 SIGNOFF_OUT=.../signoff/horsefly_rx``.
+A missing input stops make before any step that needs it, and a failing
+step stops it with the end of its log.
+
+Each mode is timed at each corner in its own OpenROAD session with one
+thread, four sessions at a time (``REPORT_JOBS``).
+A session reads the corner's standard-cell, I/O and SRAM Liberty as the
+sign-off does, the database, the mode's SDC and the corner's sign-off SPEF,
+with propagated clocks and on-chip variation
+(``scripts/report_timing.tcl``).
+It stops if a routed net has no parasitics.
+The 12 sessions give exactly the sign-off's slack figures, and their
+``setup.rpt``, ``hold.rpt`` and ``effective.sdc`` are byte for byte those
+of the sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``summary.txt``
+     - headline figures and the time of each step
+   * - ``timing.txt``
+     - WNS, TNS and failing endpoints per mode and corner against
+       ``report.json``, the worst paths, and the worst slack of each port
+       group against its budget
+   * - ``timing/MODE.CORNER/``
+     - ``setup.rpt`` and ``hold.rpt`` (five paths per path group),
+       ``ports.rpt`` (worst path of each port group), ``ports.tsv`` (slack of
+       every port), ``slack.tsv``, ``effective.sdc``
+   * - ``ir.txt``
+     - drop of each rail, its worst nodes 50 um or more apart and the
+       current of each supply pad, from the sign-off's ir files
+   * - ``em.txt``
+     - ``scripts/check_em``, the worst wire or via of each layer
+   * - ``bonding_table.csv``
+     - the table of the final database, equal to the committed one
+   * - ``steps/``
+     - log and time of each step
+
+On run 08 after two ECO rounds the whole target takes about 90 s on four
+threads, with 22 to 32 s per timing session and 19 s for
+``scripts/check_em``.
 
 Runs
 ----
@@ -789,3 +1249,38 @@ sign-off (worst of the four modes, ``runs/run08.rst``):
 
 The kit's DRC deck and LVS pass on the sealed and filled GDS of the second
 round, and the clock slew at the typical corner is 111.5 ps.
+
+Known weaknesses
+----------------
+
+This revision has the following known weaknesses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - weakness
+     - figures
+     - source
+   * - carrier acquisition
+     - The carrier loop pulls in only from within about 0.08 turn of a
+       multiple of 1/3 turn, with both antennas near the same multiple.
+       With the carrier phase of each antenna drawn uniformly, about 20% of
+       the bits are wrong even at 40 dB.
+       The detector has no acquisition of the carrier phase at the start of
+       a burst.
+     - ``model.rst``, Performance
+   * - scan chain imbalance
+     - Chain 6 holds 993 flops against 658 for eight balanced chains, so
+       every pattern shifts 335 cycles (13.4 us at 25 MHz) more than it
+       would need, 51% over the balanced length.
+     - ``tests/scan/run.sh`` on the final netlist, Scan above
+   * - bench time
+     - The eleven bench runs take 48 s together in the sign-off run of the
+       final database, over the 40 s that the sign-off tool advises, which
+       slows its gate simulation and mutant checks.
+     - ``report.json``, bench
+   * - sign-off verdict
+     - The sign-off is open on routing top_layer alone, because the locked
+       limit counts the 44 signal bond pads on TopMetal2 as routing above
+       TopMetal1.
+     - ``signoff/pending``, ``report.json``, routing

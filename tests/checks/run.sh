@@ -1,6 +1,7 @@
 #!/bin/sh
 # the own checks (EM, utilization, LVS netlist, layers), each on a small
-# database built here, must pass as built and fail on a spoiled copy
+# database built here, and the bonding table on the committed pad list, must
+# pass as built and fail on a spoiled copy
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/checks
@@ -117,6 +118,44 @@ expect 1 lvs_netlist_cut_short scripts/check_lvs_netlist $out/cut_short.cdl $out
 holds lvs_netlist_cut_short "has no .ENDS"
 
 expect 2 lvs_netlist_missing scripts/check_lvs_netlist $out/none.cdl $out/pads.odb
+
+# the committed bonding table, read back as a pad list, gives the same rows
+# in both formats, the origin line aside
+same_rows() {
+    tail -n +2 "$1" > "$out/rows.expected"
+    if ! tail -n +2 "$2" | cmp -s - "$out/rows.expected"; then
+        echo "checks: bonding_as_committed FAILED, $2 differs from $1"
+        status=1
+    fi
+}
+
+pads=doc/bonding_table.csv
+expect 0 bonding_as_committed scripts/bonding_table --pads $pads --csv $out/bonding.csv --rst $out/bonding.rst
+holds bonding_as_committed "bonding_table: passed, 64 pads (south 22, east 15, north 14, west 13)"
+same_rows $pads $out/bonding.csv
+same_rows doc/bonding_table.rst $out/bonding.rst
+
+grep -v ',rx_data\[3\],' $pads > $out/bonding_removed.in
+expect 1 bonding_removed scripts/bonding_table --pads $out/bonding_removed.in --csv $out/bonding_removed.csv
+holds bonding_removed "63 pads, 64 expected"
+holds bonding_removed "south side has 21 pads, 22 expected"
+[ ! -e $out/bonding_removed.csv ] || { echo "checks: bonding_removed FAILED, a table was written"; status=1; }
+
+sed 's/^\([0-9]*\),east,\(VDD,u_pad_vdd_e1\)/\1,north,\2/' $pads > $out/bonding_side.in
+expect 1 bonding_side scripts/bonding_table --pads $out/bonding_side.in
+holds bonding_side "east side has 14 pads, 15 expected"
+holds bonding_side "north side has 15 pads, 14 expected"
+
+sed 's/,VSS,u_pad_vss_w1,/,VDD,u_pad_vss_w1,/' $pads > $out/bonding_supply.in
+expect 1 bonding_supply scripts/bonding_table --pads $out/bonding_supply.in
+holds bonding_supply "7 VDD pads, 6 expected"
+holds bonding_supply "5 VSS pads, 6 expected"
+
+sed 's/,sb_valid,u_pad_sb_valid,sg13g2_IOPadOut16mA,/,sb_valid,u_pad_sb_valid,sg13g2_IOPadOut4mA,/' $pads > $out/bonding_cell.in
+expect 1 bonding_cell scripts/bonding_table --pads $out/bonding_cell.in
+holds bonding_cell "sb_valid is an output on sg13g2_IOPadOut4mA, not on sg13g2_IOPadOut16mA"
+
+expect 2 bonding_missing scripts/bonding_table --pads $out/no_such_list.csv
 
 # a signal routed up to TopMetal1 beside a TopMetal2 strap, and one spoiled
 # copy for each way a signal can reach the supply layers
