@@ -57,6 +57,7 @@
   "bench": {
     "top": "horsefly_tb",
     "files": [
+      "tb/bench_faults.sv",
       "tb/horsefly_tb.v"
     ],
     "inc": [],
@@ -74,6 +75,7 @@
       "+test=dp_reset",
       "+test=port_reset",
       "+test=bist",
+      "+test=bist_fault",
       "+test=overflow",
       "+test=chip_reset"
     ]

@@ -9,6 +9,8 @@ model computed for the same bytes, and reaches the registers through its own
 SPI host.
 It never looks inside the design, so the same bench runs on the RTL and on
 the netlists.
+The one exception is the memory fault of the bist_fault run, which the SRAM
+model plants at a macro's read data (see Memory faults).
 The bench was written from ``interface.rst`` and ``specification.rst``
 alone, independently of the RTL.
 
@@ -192,6 +194,15 @@ Runs
        while STATUS[3] is set, sb_valid low throughout, ROUND_COUNT 0 after
        the restart, case restart exactly
      - Registers (BIST), Memories (BIST rule), Resets
+   * - bist_fault
+     - BIST with bit 45 of u_survivor0's read data stuck at 1, then BIST
+       with bit 21 of u_softbit1's read data stuck at 0, then the fault
+       removed, CTRL = 0x0000 and case restart
+     - after each test STATUS[5] set, BIST_FAIL exactly 0x0010 and then
+       exactly 0x0080, IRQ_STATUS[3] and irq, CTRL reads 0x0001; after the
+       restart STATUS = 0x0030 (done and fail kept until the next start),
+       ROUND_COUNT 0, case restart exactly
+     - Registers (BIST), Memories, Restart
    * - overflow
      - case overflow, sb_ready low from the end of round 19 until
        ROUND_COUNT reaches 70 or eight instants remain
@@ -207,6 +218,25 @@ Runs
      - FRAME_ERRORS = 16,399, IRQ_STATUS[0] and irq before the pulse, every
        register at its reset value and irq low after the restart
      - Resets (test mode), Registers
+
+Memory faults
+~~~~~~~~~~~~~
+
+The kit's macros come to every simulation from ``tb/macro_models.sv``, which
+builds RM_IHPSG13_1P_512x64_c2_bm_bist and RM_IHPSG13_1P_512x32_c2_bm_bist
+as the kit's functional model does, from the kit's behavioural core
+(SRAM_1P_behavioral_bm_bist, read in place from the PDK), and puts a
+stuck-at switch on one bit of A_DOUT (bit 45 of the 64-bit macros, bit 21 of
+the 32-bit ones).
+The bench sets the switch through the package ``bench_faults``
+(``tb/bench_faults.sv``): the instance whose path contains the name it gives
+(u_survivor0.u_macro, u_softbit1.u_macro) takes the stuck value, and the
+bench stops unless exactly one macro has taken it.
+The name is matched on the path, so the same bench plants the same fault in
+the RTL and in both flat netlists, and it does not reach into the design.
+With no fault planted the model equals the kit's.
+Planted on u_survivor1 while the bench expected u_survivor0, the run failed
+with BIST_FAIL reading 0x0020 instead of 0x0010.
 
 In the overflow run a received round is matched against the expected rounds
 from the one after the last match onwards, and the rounds skipped over are
@@ -347,7 +377,8 @@ These are not exercised by any run:
 * scan capture in the bench (shift is simulated on the final netlist by
   ``tests/scan/run.sh``), and test_mode with core_clk running
 * a hardware event meeting a write of 1 to the same IRQ_STATUS bit
-* a failing memory under BIST (BIST_FAIL nonzero)
+* a failing macro with more than one faulty bit, or faults other than a
+  stuck-at on the read data
 * saturation of the counters
 * slot_sync timing at its limits (four cycles before a frame byte)
 * SPI frames closer than 300 ns, which the interface does not allow

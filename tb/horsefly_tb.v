@@ -632,6 +632,67 @@ module horsefly_tb;
         expect_reg(REG_STATUS, 16'h00FF, 16'h0090, "STATUS after case restart");
     endtask
 
+    // stuck-at faults on one macro's read data, planted by tb/macro_models.sv
+    task automatic plant_fault(input string place, input bit level);
+        bench_faults::place = place;
+        bench_faults::level = level;
+        bench_faults::serial = bench_faults::serial + 1;
+        #1;
+        if (bench_faults::planted != 1)
+            bench_abort($sformatf("%0d macros took the fault for %s", bench_faults::planted, place));
+    endtask
+
+    task automatic remove_fault;
+        bench_faults::place = "";
+        bench_faults::serial = bench_faults::serial + 1;
+        #1;
+        if (bench_faults::planted != 0)
+            bench_abort($sformatf("%0d macros kept their fault", bench_faults::planted));
+    endtask
+
+    // BIST with one faulty macro: BIST fail and exactly that macro's bit
+    task automatic run_faulty_bist(input string place, input bit level, input [15:0] fail_bit);
+        reg [15:0] status;
+        phase = {"bist fault, ", place};
+        plant_fault(place, level);
+        spi_write(REG_CTRL, 16'h0005);
+        expect_reg(REG_STATUS, 16'h0079, 16'h0009, "STATUS after an accepted start");
+        wait_bist_done(status);
+        if (!status[5])
+            bench_error($sformatf("STATUS %04h shows no BIST fail with %s stuck at %b", status, place, level));
+        expect_reg(REG_BIST_FAIL, 16'hFFFF, fail_bit, $sformatf("BIST_FAIL with %s faulty", place));
+        expect_reg(REG_IRQ_STATUS, 16'hFFFF, 16'h0008, "IRQ_STATUS after a failing BIST");
+        expect_irq(1, "after a failing BIST with IRQ_ENABLE[3]");
+        expect_reg(REG_CTRL, 16'hFFFF, 16'h0001, "CTRL after a failing BIST");
+        spi_write(REG_IRQ_STATUS, 16'h0008);
+        expect_reg(REG_IRQ_STATUS, 16'hFFFF, 16'h0000, "IRQ_STATUS after clearing bit 3");
+        expect_irq(0, "after clearing IRQ_STATUS[3]");
+        remove_fault;
+    endtask
+
+    // BIST_FAIL bit order: window0..2, context, survivor0..1, softbit0..1
+    task automatic test_bist_fault;
+        allow_ns(1.0e7);
+        phase = "bist fault, restart";
+        wait_restart(100);
+        spi_write(REG_IRQ_ENABLE, 16'h0008);
+        quiet = 1;
+        spi_write(REG_CTRL, 16'h0001);
+        expect_reg(REG_STATUS, 16'h0001, 16'h0001, "STATUS with CTRL[0] set");
+        run_faulty_bist("u_survivor0.u_macro", 1'b1, 16'h0010);
+        run_faulty_bist("u_softbit1.u_macro", 1'b0, 16'h0080);
+
+        // the fault is gone; the fail status stays until the next start
+        phase = "bist fault, restart after the fault";
+        spi_write(REG_CTRL, 16'h0000);
+        wait_restart(100);
+        expect_reg(REG_STATUS, 16'h007F, 16'h0030, "STATUS after the restart");
+        expect_reg(REG_ROUND_COUNT, 16'hFFFF, 16'h0000, "ROUND_COUNT after the restart");
+        quiet = 0;
+        run_case("restart", INSTANT_CYCLES, 0);
+        expect_reg(REG_STATUS, 16'h00FF, 16'h00B0, "STATUS after case restart");
+    endtask
+
     task automatic test_overflow;
         reg [15:0] rounds;
         reg [15:0] dropped;
@@ -762,6 +823,7 @@ module horsefly_tb;
             "dp_reset": test_soft_reset(0);
             "port_reset": test_soft_reset(1);
             "bist": test_bist;
+            "bist_fault": test_bist_fault;
             "overflow": test_overflow;
             "chip_reset": test_chip_reset;
             default: bench_error($sformatf("unknown test %s", test_name));
