@@ -857,6 +857,86 @@ exited with 1.
 ``scripts/flow_checks`` was seen to fail on a copy of ``flow.sdc`` with one
 ``get_ports`` of a port that does not exist.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes what chip integration receives into ``build/views``,
+all from the final database (``$(FINAL)``, the ``eco2`` results) and the
+outputs of the sign-off run on it (``$(SIGNOFF_OUT)``); none of them is
+committed.
+The target empties ``build/views`` first, each step keeps its log and time
+in ``build/views/logs``, and ``make -j4 views`` runs the corners and modes
+side by side.
+Each view also has a target of its own, which depends on
+``views-inputs`` and so empties the folder too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - target
+     - file in ``build/views``
+     - contents
+   * - GDS
+     - ``views-gds``
+     - ``horsefly_rx.gds``
+     - the sealed and filled GDS that the sign-off reads, copied
+   * - LEF
+     - ``views-lef``
+     - ``horsefly_rx.lef``
+     - abstract of the die (``scripts/views/abstract.tcl``): outline, 48
+       pins (the 44 signal and clock ports and the four supplies, each
+       supply with a shape on every one of its bond pads), and
+       obstructions over the whole die on every routing layer, with only
+       the bond pads left open on TopMetal2
+   * - Liberty
+     - ``views-liberty`` (``views-liberty-CORNER``)
+     - ``horsefly_rx_slow_1p08V_125C.lib``, ``..._typ_1p20V_25C.lib``,
+       ``..._fast_1p32V_m40C.lib``
+     - a timing model of each corner, each written in its own OpenROAD
+       session from the final database, that corner's sign-off SPEF and the
+       functional constraints with ``set_driving_cell`` removed
+       (``scripts/views/timing.tcl``)
+   * - netlist
+     - ``views-netlists``
+     - ``horsefly_rx.v``, ``horsefly_rx_pg.v``
+     - the final Verilog without and with supply pins, physical-only cells
+       left out
+   * - SPEF
+     - ``views-spef``
+     - ``horsefly_rx_CORNER.spef``
+     - the sign-off extraction of each corner, copied
+   * - SDC
+     - ``views-sdc`` (``views-sdc-MODE``)
+     - ``horsefly_rx_func.sdc``, ``_shift``, ``_capture``, ``_mbist``
+     - each mode's constraints as the sign-off reads them, written by
+       ``write_sdc`` after reading ``constraints/MODE.sdc``
+   * - LVS netlist
+     - ``views-netlists``
+     - ``horsefly_rx.cdl``
+     - a SPICE netlist of the top cell with every instance of the database,
+       fillers, pads and bond pads included, referring to the kit's cells
+       and macros by their subcircuit names; the kit's CDL files are read
+       in place and none is copied; the platform's bond pad has no kit
+       netlist and gets an empty subcircuit of its one pin
+   * - summary
+     - ``views``
+     - ``logs/summary.log``
+     - size of every file, pins and obstructions of the LEF, arcs of each
+       Liberty with the clock-to-output delay of each corner, instances
+       and ports of the CDL
+
+``scripts/check_lvs_netlist CDL DATABASE`` compares the LVS netlist with the
+database: every instance by name and master, the top cell's port list, and
+that the file is complete.
+It exits with 1 on a miss and was seen to fail on copies with one instance
+removed, one port renamed and the file cut short, and with 2 on a missing
+file (``tests/checks/run.sh``).
+It is not a second LVS: the sign-off's lvs check stands.
+
+Known gaps of the views: the Liberty models write the supply pins as plain
+inputs, and the LVS netlist has not been read by an LVS tool here.
+
 Reports
 ~~~~~~~
 

@@ -313,9 +313,13 @@ Its soft bits are not checked.
 Run time
 --------
 
-The eleven runs take about 32 s one after the other on the RTL (Verilator 5.046, one
-thread, LANES = 4, a shared machine), under the 40 s allowed.
-Run side by side, as the sign-off tool runs them, they add up to more.
+The eleven runs before bist_fault took about 32 s one after the other on the
+RTL (Verilator 5.046, one thread, LANES = 4, a shared machine), under the
+40 s that the sign-off tool advises.
+With bist_fault (5.6 ms simulated, 2.2 s wall in that check) the sign-off
+bench check reported 42 s for the twelve runs side by side (working tree
+of commit 903bafa), and 39.3 s in the CI run of that commit; side by side
+they add up to more than one after the other.
 
 .. list-table::
    :header-rows: 1
@@ -350,6 +354,9 @@ Run side by side, as the sign-off tool runs them, they add up to more.
    * - bist
      - 5.6 ms
      - 2.3 s
+   * - bist_fault
+     - 5.6 ms
+     - 2.2 s
    * - overflow
      - 14.4 ms
      - 4.8 s
@@ -433,9 +440,17 @@ On the final netlist of run 08 after its two ECO rounds (``runs/run08.rst``)
 the gate simulation of the eleven runs passes again, and the scan shift
 simulation finds chains of 701 (five), 702, 993 and 58 flops, 5,258 in all.
 
-The sign-off tool's own mutant check runs the eleven runs on mutated RTL.
-It catches 26 of the 30 mutants drawn over all modules (the bar is 26) and
-19 of the 20 in control logic (the bar is 14).
+The sign-off tool's own mutant check runs the twelve runs on mutated RTL.
+In the CI run of commit 903bafa it catches 27 of the 30 mutants drawn over
+all modules (the bar is 26 of 30, 85%) and all 20 in control logic (the bar
+is 14, 70%); two of each draw were proved equivalent and redrawn, and
+control mutant 107 was set aside by the tool's rule (it changes only a RAM's
+idle pins, unused reads or order of words, or scan mode) and redrawn.
+The bist_fault run catches mutant 24, the BIST compare of
+u_collar_survivor0 stuck at no mismatch (BIST passes with the fault
+planted), and control mutant 108, ``second`` stuck at 1 in u_mbist_ctrl's read
+term, with which BIST never reads (the fail status stays clear).
+Before that run both survived, since the kit's model returns no wrong data.
 The survivors change no output that a run of this bench can reach:
 
 .. list-table::
@@ -444,10 +459,6 @@ The survivors change no output that a run of this bench can reach:
    * - mutant
      - change
      - why no run catches it
-   * - 24
-     - BIST compare of u_collar_survivor0 stuck at no mismatch
-     - a mismatch needs a macro that returns wrong data, and the kit's model
-       has no fault; during BIST the functional port is blocked
    * - 18
      - the monitor channel's soft byte also loaded outside its cycle
      - the byte is read only by the survivor write at cycle 149, and the
@@ -460,17 +471,15 @@ The survivors change no output that a run of this bench can reach:
      - context memory read enable stuck high
      - every reader takes its word exactly two cycles after its own read,
        and the extra reads in between reach no register
-   * - control 108
-     - BIST never reads
-     - needs a failing macro, as mutant 24
 
 Control mutant 101, the scheduler's mature1 stuck at 0, is caught by the
 overflow run, which it fails with sb_slot set in round 83.
 Mutant 13, a lost reset on bit 14 of the frame-error count's synchronizer,
 is caught by the chip_reset run, in which the pin resets every flop in test
 mode with core_clk stopped.
-All runs together cover 99.4% of the RTL's lines and 97.9% of its branches
-(sign-off coverage check in the whole run on run 08); it runs in CI.
+All runs together cover 99.4% of the RTL's lines and 98.0% of its branches
+(sign-off coverage check, CI run of commit 903bafa; 97.9% of the branches
+with the eleven runs before bist_fault); it runs in CI.
 
 Electromigration and utilization checks
 ---------------------------------------
