@@ -133,8 +133,14 @@ ci:
 
 # everything from the RTL through the ECO rounds to the sealed GDS, then the sign-off and the
 # project's own checks; hours on this machine
-# (RECORD=1 renews runs/signoff.csv, RELEASE=1 applies the release bars)
+# (RECORD=1 renews runs/signoff.csv; RELEASE=1 applies the release bars and compares
+# the figures with that record, so the two are separate runs, the record first)
 SIGNOFF_JOBS ?= 8
+ifneq ($(RECORD),)
+ifneq ($(RELEASE),)
+$(error RECORD=1 and RELEASE=1 are separate runs of make signoff, the record first)
+endif
+endif
 signoff: $(FINAL)/$(DESIGN).gds
 	SIGNOFF_FLAGS="-j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)" scripts/signoff_checks $(FINAL)
 
