@@ -1355,12 +1355,14 @@ This revision has the following known weaknesses:
        would need, 51% over the balanced length.
      - ``tests/scan/run.sh`` on the final netlist, Scan above
    * - bench time
-     - The eleven bench runs take 48 s together in the sign-off run of the
-       final database, over the 40 s that the sign-off tool advises, which
-       slows its gate simulation and mutant checks.
+     - The twelve bench runs take 39 to 48 s together in the sign-off bench
+       check (39.3 s in the CI run of commit 903bafa, 48 s in the recorded
+       sign-off run of the rebuilt database, beside the extra-rules DRC),
+       around the 40 s that the sign-off tool advises, which slows its gate
+       simulation and mutant checks.
      - ``report.json``, bench
-   * - sign-off verdict
-     - The sign-off is open on routing top_layer alone, because the locked
-       limit counts the 44 signal bond pads on TopMetal2 as routing above
-       TopMetal1.
-     - ``signoff/pending``, ``report.json``, routing
+   * - hand-off views
+     - The Liberty models write the supply pins as plain inputs, and the
+       LVS netlist of ``make views`` has not been read by an LVS tool here;
+       the sign-off's lvs check of the GDS stands.
+     - Hand-off views above

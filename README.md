@@ -44,59 +44,84 @@ Figures below name their run.
 | clock slew | at most 150 ps | 111.5 ps at typ_1p20V_25C | sign-off clocks, run 08 after ECO |
 | channel capacity | 96 channels or more | 126 (152 cycles per channel-symbol) | bench, workload run |
 | cells | about 32,000 | 32,130 without buffers (41,039 with) at RTL freeze | doc/specification.rst, RTL freeze |
-| bench | every run passes | 11 of 11 runs pass | sign-off bench |
-| coverage | 90% of lines and branches | 99.4% of lines, 97.9% of branches | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 control | sign-off mutants, doc/verification.rst |
+| bench | every run passes | 12 of 12 runs pass, bist_fault included | CI of 903bafa |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | CI of 903bafa |
+| mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 control | CI of 903bafa, doc/verification.rst |
 | utilization | 52% at RTL freeze | 52.38% routed, cells and macros over the core | `scripts/check_utilization`, run 08 after ECO |
 | insertion delay | at most 3.5 ns per clock pad | core_clk 3.234 ns, port_clk 2.578 ns, spi_sck 1.878 ns | `scripts/check_clocks`, sign-off parasitics |
 | power | workload over four symbol periods | 41.77 mW at typ_1p20V_25C | sign-off power |
 | static IR drop | at most 1.6% | VDD 0.31%, VSS 0.22% | sign-off ir |
 | EM at 1.25 x current | under 60% of the DC limit | worst 0.450 of the limit (Metal1) | `scripts/check_em` |
-| DRC, LVS | clean | both pass on the sealed and filled GDS (drc 51 min) | sign-off drc, lvs |
-| gate simulation | every run on both netlists | pass, BIST included | sign-off gatesim |
+| DRC, main rules | clean | pass on the sealed and filled GDS (the kit's main rules, extra rules off) | sign-off drc, run 08 after ECO |
+| DRC, extra rules | clean | not yet run on the final GDS; on the unfilled base GDS before ECO only the density rules that fill serves failed | `make drc-extra`, runs/closure.rst | `make drc-extra`, runs/release_1_0.rst |
+| LVS | clean | pass | sign-off lvs, run 08 after ECO |
+| gate simulation | every run on both netlists | 12 runs pass on both, BIST and bist_fault included (24 of 24 items) | sign-off gatesim on the synthesized and floorplan netlists of the rebuild of 903bafa, runs/closure.rst |
 | equivalence, crossings | proved, listed | pass | sign-off logic |
 | scan | eight chains shift | all eight shift, 5,258 flops | `tests/scan/run.sh` on the final netlist |
+| layers | signal and clock nets on Metal1 to TopMetal1, TopMetal2 supply only | pass, 44,558 routed signal and clock nets, 2 supply nets on TopVia2 and TopMetal2 | `scripts/check_layers` on the rebuilt `eco2` database of 903bafa | `scripts/check_layers` |
+| die area | at most 6,723,360 um2 | 6,723,360 um2 (3,220 x 2,088 um) | die outline of the final database |
 
 ## Status
 
 Closed: the specification, interface and design review (`doc/`); the
 bit-accurate reference model and its cases (`model/`, `tests/cases/`); the
 whole RTL at full size, frozen at commit 86bc4a6 (`rtl/`); the
-self-checking testbench with eleven runs (`tb/`) and unit benches
-(`tb/unit/`); constraints for the four modes (`constraints/`); the outline
-from 52% utilization; the flow from the RTL to detailed routing (`flow/`),
-with the scan chains, the clock trees and their trunk rule, and Metal4
-blocked over the macros; the two ECO rounds on the routed database
-(`flow/eco.tcl`); the GDS step with the seal ring and fill
-(`scripts/gds_fill.py`); the project's own checks (insertion delay, trunks,
-EM, utilization, scan shift, four-state reset), each seen to fail on a bad
-input and each passing on the final database; the clock-domain crossing
-list; coverage and mutants in CI; a whole `signoff run` of the final
-database, recorded.
+self-checking testbench with twelve runs (`tb/`), among them bist_fault,
+which plants a stuck-at bit at the read data of one 512x64 and one 512x32
+macro through the macro model (`tb/macro_models.sv`) and expects BIST_FAIL
+to name exactly that macro, and unit benches (`tb/unit/`); constraints for
+the four modes (`constraints/`); the outline from 52% utilization; the flow
+from the RTL to detailed routing (`flow/`), with the scan chains, the clock
+trees and their trunk rule, and Metal4 blocked over the macros; the two ECO
+rounds on the routed database (`flow/eco.tcl`); the GDS step with the seal
+ring and fill (`scripts/gds_fill.py`); the project's own checks (insertion
+delay, trunks, EM, utilization, layers, scan shift, four-state reset), each
+seen to fail on a bad input and each passing on the final database; the
+clock-domain crossing list; coverage and mutants in CI; the hand-off views
+(`make views`), reports (`make reports`) and the generated bonding table
+(`doc/bonding_table.rst`); the layer check in `make signoff` and its self-test in CI.
 
 Open:
-- A whole `signoff run` under the current limits, which set routing
-  top_layer to TopMetal2 (the kit's bond pads reach it on every signal pad)
-  and add the outline as a goal. The routing check alone passes on the final
-  database under them (`signoff run --only routing`), and the specification's
-  layer rule, signals no higher than TopMetal1, is held by
-  `scripts/check_layers`, which passes there.
-- A bench run with a faulty macro for memory BIST, and the kit's extra DRC
-  rules on the final GDS.
+- A whole recorded `signoff run` of the final database under the current
+  limits (routing top_layer TopMetal2, the die area goal), ending in SIGNOFF
+  PASS. The database is being rebuilt from a clean checkout, since the one
+  that held it was replaced before its recorded run ended
+  (runs/closure.rst).
+- The kit's extra DRC rules on the final sealed and filled GDS.
+- Release 1.0: a `--release` run after the record, with the views and
+  reports from the same database.
 
-Known weaknesses:
+The specification's layer rule (signal and clock nets on Metal1 to Metal5
+and TopMetal1, TopMetal2 supply only) is judged by `scripts/check_layers`
+on the final database, in `make signoff`: the sign-off's routing limit is
+TopMetal2, since the kit's bond pad reaches TopMetal2 on each of the 44
+signal pads.
+The sign-off's drc check reads the kit's main rules; its extra rules
+(`extra_rules = false` in `signoff/horsefly_rx.toml`, and a `--release` of
+over 10,000 cells leaves them out too) were run once with `make drc-extra`.
+
+Known weaknesses (`doc/integration.rst`, Known weaknesses):
 - The carrier loop pulls in only from within about 0.08 turn of a multiple
-  of 1/3 turn (`doc/model.rst`, Performance).
+  of 1/3 turn, with both antennas near the same multiple.
+  With carrier phases drawn uniformly for each antenna, about 20% of bits
+  are wrong even at 40 dB (`doc/model.rst`, Performance), and every case
+  therefore starts each subscriber's carrier near a multiple of 1/3 turn.
+  Carrier phase acquisition at the start of a burst is not part of the
+  algorithm.
+- Scan chain 6 (port_clk) holds 993 flops against 701 on chains 0 to 5 and
+  58 on chain 7, so a pattern load takes 993 shift cycles (39.7 us at
+  25 MHz), 51% over the 658 of eight balanced chains.
 - The power-grid sizing current of the specification (100 mA) lies above the
-  measured 31 mA per net; the EM check uses the measured ir currents, as the
-  requirement states.
-- Mutant survivors 18, 21, 24, 30 and control 108 are listed with their
-  reasons in `doc/verification.rst`; two need a failing macro.
-- The bench runs take about 47 s together on this shared machine, above the
-  40 s that the sign-off tool advises.
-
-Carrier phase acquisition at the start of a burst is not part of the
-algorithm (`doc/model.rst`, Performance).
+  measured 34.7 mA per rail; the EM check uses the measured ir currents, as
+  the requirement states.
+- Mutant survivors 18, 21 and 30 are listed with their reasons in
+  `doc/verification.rst`.
+- The twelve bench runs take 39 to 48 s together (39.3 s in CI, 48 s in
+  the recorded sign-off run), around the 40 s that the sign-off tool
+  advises.
+- The Liberty views write the supply pins as plain inputs, and the LVS
+  netlist of `make views` has not been read by an LVS tool here (the
+  sign-off's lvs stands).
 
 ## Use
 
@@ -117,9 +142,14 @@ check of this project (its configuration is `signoff/horsefly_rx.toml`).
 | `scripts/check_utilization DATABASE` | cells and macros over the core, 51 to 53% |
 | `scripts/check_layers DATABASE` | no signal or clock wire or via on TopVia2 or TopMetal2, port pins there only on their bond pads |
 | `make drc-extra` | the kit's DRC deck with its extra rules on the sealed GDS, which the sign-off leaves out |
+| `make views` | the hand-off views from the final database into `build/views`: GDS, die LEF, Liberty per corner, netlists with and without supply pins, SPEF per corner, the four mode SDCs and the LVS netlist (`doc/integration.rst`, Hand-off views) |
+| `make reports` | timing per mode and corner, IR and EM of the final database into `build/reports` |
+| `make bonding-table` | `doc/bonding_table.csv` and `.rst` from the final database, stopping on a pad count that differs from the specification |
+| `scripts/check_lvs_netlist CDL DATABASE` | the LVS netlist's instances and ports against the database |
 | `make eco` | two rounds of the ECO stage (`flow/eco.tcl`) on the routed database, each against the sign-off parasitics of its input, into the flow variants `eco` and `eco2`, then the sealed and filled GDS |
-| `make signoff [RECORD=1] [RELEASE=1]` | the flow and the ECO rounds to the sealed and filled GDS, the whole `signoff run` (with `--record`) and the project's own checks, on `eco2` |
+| `make signoff [RECORD=1 \| RELEASE=1]` | the flow and the ECO rounds to the sealed and filled GDS, the whole `signoff run` (`--record` renews runs/signoff.csv; `--release` applies the release bars against that record, so it is a separate, later run) and the project's own checks, on `eco2` |
 | `tests/checks/run.sh`, `tests/fill/run.sh` | the own checks and the fill script, each shown failing on bad inputs |
+| `openroad -python -exit tests/checks/spoil_layers.py DB OUT` | a copy of a routed database with one signal segment moved to TopMetal2, on which `scripts/check_layers` must fail |
 | `tests/scan/run.sh [NETLIST]` | shift simulation through the eight scan chains of the final netlist |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
 
