@@ -12,54 +12,48 @@ buffers) and eight SRAM macros,
 flat inside a 64-pad ring, built with OpenROAD-flow-scripts and the Tcl hooks
 in `flow/`.
 
-![Run 08 after two ECO rounds: the window strip in the middle, its crossings on TopMetal1](runs/pictures/run08_eco2.png)
+![The final database (run 08 after two ECO rounds, rebuilt at d532a26): the window strip in the middle, its crossings on TopMetal1](runs/pictures/closure_d532a26.png)
 
-The design is **not signed off**: the only open item of the sign-off is
-routing top_layer, where the locked limit counts the bond pads' TopMetal2
-pins as signal routing (below).
+The design is **signed off**: a whole recorded `signoff run` of the final
+database ends in SIGNOFF PASS at horsefly_rx (29 checks pass; frozen,
+rebuilt, levels, faults and record have nothing to judge), and all eight own
+checks of `make signoff` pass.
+That run, the closure run, is `make signoff RECORD=1` from a fresh clone of
+commit d532a26 with an empty `build/`: it rebuilt the final database from
+the RTL in 2 h 8 min, repeating run 08's routing and both ECO rounds exactly,
+and signed it off in 44 minutes, with a record equal to `runs/signoff.csv`
+(`runs/closure.rst`).
 The RTL is frozen at commit 86bc4a6, and the outline is fixed from 52%
 utilization: core 2.50 x 1.368 mm, die 3.22 x 2.088 mm
 (die_area_um2 = 6,723,360).
 The final database is run 08 after the two ECO rounds of `make signoff`
 (flow variant `eco2`, `runs/run08.rst`), streamed with seal ring and fill.
-Its whole `signoff run` with `--record` (started at commit 253b4df) passed
-every check but routing top_layer and four pending rows that it showed to be
-stale.
-A second whole run at commit 882922a, with those rows removed, ends in
-SIGNOFF OPEN: 29 checks pass, routing is open on top_layer alone, the record
-is within its bounds, and the seven own checks of `make signoff` pass.
-`make signoff RECORD=1` from a clean checkout (commit 072164d, moved to
-65efbc8 for the ECO chain once its routing was done, and to 882922a for the
-sign-off configuration and tests) repeated run 08's routing pass for pass and
-both ECO rounds cell for cell, and its whole run ended in SIGNOFF OPEN
-(28 checks pass, routing open on top_layer alone) with a record equal to
-`runs/signoff.csv`; all seven own checks pass.
 Figures below name their run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 115.2 MHz (8.68 ns) | setup +0.206 ns at slow_1p08V_125C, worst of the four modes | sign-off slack, run 08 after ECO |
-| hold | no negative slack | +0.094 ns at fast_1p32V_m40C, worst of the four modes | sign-off slack, run 08 after ECO |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over | sign-off electrical, run 08 after ECO |
-| clock slew | at most 150 ps | 111.5 ps at typ_1p20V_25C | sign-off clocks, run 08 after ECO |
-| channel capacity | 96 channels or more | 126 (152 cycles per channel-symbol) | bench, workload run |
+| core_clk | 115.2 MHz (8.68 ns) | setup +0.206 ns at slow_1p08V_125C, worst of the four modes | sign-off slack, closure run |
+| hold | no negative slack | +0.094 ns at fast_1p32V_m40C, worst of the four modes | sign-off slack, closure run |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over | sign-off electrical, closure run |
+| clock slew | at most 150 ps | 111.5 ps at typ_1p20V_25C | sign-off clocks, closure run |
+| channel capacity | 96 channels or more | 126 (152 cycles per channel-symbol) | bench, workload run; sign-off goals, closure run |
 | cells | about 32,000 | 32,130 without buffers (41,039 with) at RTL freeze | doc/specification.rst, RTL freeze |
-| bench | every run passes | 12 of 12 runs pass, bist_fault included | CI of 903bafa |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | CI of 903bafa |
-| mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 control | CI of 903bafa, doc/verification.rst |
-| utilization | 52% at RTL freeze | 52.38% routed, cells and macros over the core | `scripts/check_utilization`, run 08 after ECO |
-| insertion delay | at most 3.5 ns per clock pad | core_clk 3.234 ns, port_clk 2.578 ns, spi_sck 1.878 ns | `scripts/check_clocks`, sign-off parasitics |
-| power | workload over four symbol periods | 41.77 mW at typ_1p20V_25C | sign-off power |
-| static IR drop | at most 1.6% | VDD 0.31%, VSS 0.22% | sign-off ir |
-| EM at 1.25 x current | under 60% of the DC limit | worst 0.450 of the limit (Metal1) | `scripts/check_em` |
-| DRC, main rules | clean | pass on the sealed and filled GDS (the kit's main rules, extra rules off) | sign-off drc, run 08 after ECO |
-| DRC, extra rules | clean | not yet run on the final GDS; on the unfilled base GDS before ECO only the density rules that fill serves failed | `make drc-extra`, runs/closure.rst | `make drc-extra`, runs/release_1_0.rst |
-| LVS | clean | pass | sign-off lvs, run 08 after ECO |
-| gate simulation | every run on both netlists | 12 runs pass on both, BIST and bist_fault included (24 of 24 items) | sign-off gatesim on the synthesized and floorplan netlists of the rebuild of 903bafa, runs/closure.rst |
-| equivalence, crossings | proved, listed | pass | sign-off logic |
-| scan | eight chains shift | all eight shift, 5,258 flops | `tests/scan/run.sh` on the final netlist |
-| layers | signal and clock nets on Metal1 to TopMetal1, TopMetal2 supply only | pass, 44,558 routed signal and clock nets, 2 supply nets on TopVia2 and TopMetal2 | `scripts/check_layers` on the rebuilt `eco2` database of 903bafa | `scripts/check_layers` |
-| die area | at most 6,723,360 um2 | 6,723,360 um2 (3,220 x 2,088 um) | die outline of the final database |
+| bench | every run passes | 12 of 12 runs pass, bist_fault included, in 33.0 s | sign-off bench, closure run |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | sign-off coverage, closure run |
+| mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 control | sign-off mutants, closure run; doc/verification.rst |
+| utilization | 52% at RTL freeze | 52.38% routed, cells and macros over the core | `scripts/check_utilization`, closure run |
+| insertion delay | at most 3.5 ns per clock pad | core_clk 3.234 ns, port_clk 2.578 ns, spi_sck 1.878 ns | `scripts/check_clocks` on the sign-off parasitics, closure run |
+| power | workload over four symbol periods | 41.77 mW at typ_1p20V_25C | sign-off power, closure run |
+| static IR drop | at most 1.6% | VDD 0.31%, VSS 0.22% | sign-off ir, closure run |
+| EM at 1.25 x current | under 60% of the DC limit | worst 0.450 of the limit (Metal1) | `scripts/check_em`, closure run |
+| DRC, main rules | clean | pass on the sealed and filled GDS: the kit's main rules and density, extra rules off | sign-off drc, closure run |
+| DRC, extra rules | clean | not yet ended on the final GDS; on the unfilled base GDS before ECO only density rules, which the fill serves, failed | `make drc-extra` on the closure run's GDS, runs/closure.rst |
+| LVS | clean | pass | sign-off lvs, closure run |
+| gate simulation | every run on both netlists | 12 runs pass on the synthesized and the final netlist, BIST and bist_fault included (24 of 24 items) | sign-off gatesim, closure run |
+| equivalence, crossings | proved, listed | pass | sign-off equiv, rtl and crossings, closure run |
+| scan | eight chains shift | all eight shift, 5,258 flops | `tests/scan/run.sh` on the final netlist, closure run |
+| layers | signal and clock nets on Metal1 to TopMetal1, TopMetal2 supply only | pass, 44,558 routed signal and clock nets, 2 supply nets on TopVia2 and TopMetal2 | `scripts/check_layers`, closure run |
+| die area | at most 6,723,360 um2 | 6,723,360 um2 (3,220 x 2,088 um) | sign-off goals, closure run |
 
 ## Status
 
@@ -79,15 +73,12 @@ delay, trunks, EM, utilization, layers, scan shift, four-state reset), each
 seen to fail on a bad input and each passing on the final database; the
 clock-domain crossing list; coverage and mutants in CI; the hand-off views
 (`make views`), reports (`make reports`) and the generated bonding table
-(`doc/bonding_table.rst`); the layer check in `make signoff` and its self-test in CI.
+(`doc/bonding_table.rst`); the layer check in `make signoff` and its
+self-test in CI; the whole recorded sign-off of the final database, SIGNOFF
+PASS with every own check passing (closure run, `runs/closure.rst`).
 
 Open:
-- A whole recorded `signoff run` of the final database under the current
-  limits (routing top_layer TopMetal2, the die area goal), ending in SIGNOFF
-  PASS. The database is being rebuilt from a clean checkout, since the one
-  that held it was replaced before its recorded run ended
-  (runs/closure.rst).
-- The kit's extra DRC rules on the final sealed and filled GDS.
+- The kit's extra DRC rules on the final sealed and filled GDS: the run was started beside the closure run and had not ended at this commit.
 - Release 1.0: a `--release` run after the record, with the views and
   reports from the same database.
 
@@ -116,9 +107,9 @@ Known weaknesses (`doc/integration.rst`, Known weaknesses):
   the requirement states.
 - Mutant survivors 18, 21 and 30 are listed with their reasons in
   `doc/verification.rst`.
-- The twelve bench runs take 39 to 48 s together (39.3 s in CI, 48 s in
-  the recorded sign-off run), around the 40 s that the sign-off tool
-  advises.
+- The twelve bench runs take 33 to 48 s together (33.0 s in the closure
+  run, 35.9 s in CI of a8bf1a2, 48 s on a shared machine in the first
+  rebuild's sign-off run), around the 40 s that the sign-off tool advises.
 - The Liberty views write the supply pins as plain inputs, and the LVS
   netlist of `make views` has not been read by an LVS tool here (the
   sign-off's lvs stands).
