@@ -259,7 +259,8 @@ Supply currents and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from the sign-off run of the final database (run 08
-after two ECO rounds, ``report.json`` of ``signoff run``) and from
+after two ECO rounds, ``report.json`` of ``signoff run``; the release 1.0 run
+of the rebuilt database gave the same, ``runs/release_1_0.rst``) and from
 ``make reports`` on its outputs (``build/reports/ir.txt`` and ``em.txt``).
 Power is computed at typ_1p20V_25C in the func mode, with the activity of
 the bench run test=workload over four symbol periods (666.6 us, from 3.361 ms
@@ -511,7 +512,8 @@ Each input is driven by sg13g2_buf_4 and each output drives 10 pF
 The table gives the delays of ``constraints/func.sdc``, which equal the
 ``[[timing.port]]`` budgets of the sign-off configuration for these ports,
 and the worst slack over the three corners that ``make reports`` found on
-run 08 after two ECO rounds (``build/reports/timing.txt``).
+run 08 after two ECO rounds (``build/reports/timing.txt``), equal on the
+release 1.0 database (``runs/release_1_0.rst``, Reports).
 The capture and mbist modes give the same figures, except that the spi_csn
 hold slack is +0.529 ns in capture.
 
@@ -986,7 +988,7 @@ of the sign-off.
 
 On run 08 after two ECO rounds the whole target takes about 90 s on four
 threads, with 22 to 32 s per timing session and 19 s for
-``scripts/check_em``.
+``scripts/check_em``; on the release 1.0 database it took 67 s.
 
 Runs
 ----
@@ -1355,11 +1357,11 @@ This revision has the following known weaknesses:
        would need, 51% over the balanced length.
      - ``tests/scan/run.sh`` on the final netlist, Scan above
    * - bench time
-     - The twelve bench runs take 39 to 48 s together in the sign-off bench
-       check (39.3 s in the CI run of commit 903bafa, 48 s in the recorded
-       sign-off run of the rebuilt database, beside the extra-rules DRC),
-       around the 40 s that the sign-off tool advises, which slows its gate
-       simulation and mutant checks.
+     - The twelve bench runs take 33 to 48 s together in the sign-off bench
+       check (33.0 s in the closure run and 34.3 s in the release 1.0 run,
+       35.9 s in the CI run of commit a8bf1a2, 48 s in the first rebuild's
+       sign-off run on a shared machine), around the 40 s that the sign-off
+       tool advises, which slows its gate simulation and mutant checks.
      - ``report.json``, bench
    * - hand-off views
      - The Liberty models write the supply pins as plain inputs, and the

@@ -74,8 +74,8 @@ Sign-off
 --------
 
 The sign-off step of ``make signoff RECORD=1`` (``scripts/signoff_checks``
-with ``-j 8 --record``) started at 19:14, with the extra-rules DRC beside it,
-and ended at 20:00.
+with ``-j 8 --record``) started at 19:14, with the extra-rules DRC beside it;
+the ``signoff run`` ended at 19:39 and the own checks at 19:41.
 Its whole ``signoff run`` gave SIGNOFF PASS, and all eight own checks
 passed::
 
@@ -172,13 +172,29 @@ TopMetal2 (``tests/checks/spoil_layers.py``: DEF line 202404 then reads
 Extra DRC rules
 ---------------
 
-``make drc-extra`` on the unfilled and unsealed ``base/6_final.gds`` (before
-ECO), as a first look, took 4,650 s and failed only on density rules, which
-the fill step serves: AFil.g, GFil.g and M1.j to M5.j (global density, one
-marker each), M2Fil.h (40), M3Fil.h, M4Fil.h and M5Fil.h (10 each, 800 x 800 um
-windows); the latch-up rules LU.a, LU.c and LU.c1 had no marker.
-Its run on the final sealed and filled GDS, started at 16:07, was cut by the
-machine's replacement before it ended.
+``make drc-extra`` runs the sign-off's drc check alone with
+``extra_rules = true``, the only key in which its configuration differs
+from ``signoff/horsefly_rx.toml``, with its own ``--out``.
+It ran once on the closure run's sealed and filled GDS
+(``eco2/horsefly_rx.gds``), from 19:14 to 20:22 beside the two sign-off
+runs, as the same commands (``signoff run build/drc_extra/horsefly_rx.toml
+--only drc -j 4 --out build/signoff/horsefly_rx.drc_extra``), and passed::
+
+   PASS  drc          3 of 3 items passed, 4067 s
+           note: not counted: 810 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   deck: ran 863 KLayout rules, density; drc_violations 0
+
+The deck ran 863 rules against the main run's 591, in six extra pieces
+(``extra0`` to ``extra5``, 365 to 3,663 s each, side by side) beside the
+main, density, front, back and wells pieces; every piece reports 0 errors,
+the latch-up rules LU.a, LU.c and LU.c1 among them.
+The 810 markers inside the kit's black boxes are those that the main-rule
+run leaves out too.
+A first look on the unfilled, unsealed ``base/6_final.gds`` of the first
+rebuild (before ECO, 4,650 s) had failed only on density rules: AFil.g,
+GFil.g and M1.j to M5.j (global density, one marker each), M2Fil.h (40),
+M3Fil.h, M4Fil.h and M5Fil.h (10 each, 800 x 800 um windows). The fill of
+``scripts/gds_fill.py`` serves them, and none is left on the final GDS.
 
 Memory BIST with a faulty macro
 -------------------------------

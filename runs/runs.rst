@@ -150,6 +150,17 @@ Area is the flow's design area (cells and macros) and its share of the core.
      - 0 router, drc and lvs pass
      - 726,720 cells (52.38% with macros)
 
+   * - 08, release 1.0
+     - f8ef1c9 (database of d532a26)
+     - 4
+     - the closure run's database, whole sign-off run with --release: SIGNOFF PASS
+     - +0.206 (sign-off)
+     - 0.000
+     - +0.094
+     - 0
+     - 0 router, drc and lvs pass
+     - 726,720 cells (52.38% with macros)
+
 Records: ``run01.rst``, ``run02.rst``, ``run03.rst``, ``run05.rst``,
-``run06.rst``, ``run07.rst``, ``run08.rst``, ``closure.rst``.
+``run06.rst``, ``run07.rst``, ``run08.rst``, ``closure.rst``, ``release_1_0.rst``.
 Run 04 built clock trees on run 03 and is described in ``run05.rst``.

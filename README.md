@@ -14,14 +14,16 @@ in `flow/`.
 
 ![The final database (run 08 after two ECO rounds, rebuilt at d532a26): the window strip in the middle, its crossings on TopMetal1](runs/pictures/closure_d532a26.png)
 
-The design is **signed off**: a whole recorded `signoff run` of the final
-database ends in SIGNOFF PASS at horsefly_rx (29 checks pass; frozen,
-rebuilt, levels, faults and record have nothing to judge), and all eight own
-checks of `make signoff` pass.
+The design is **signed off and released as 1.0** (below, Release 1.0): a
+whole recorded `signoff run` of the final database ends in SIGNOFF PASS at
+horsefly_rx (29 checks pass; frozen, rebuilt, levels, faults and record have
+nothing to judge), a `--release` run of the same database ends in SIGNOFF
+PASS with its record check passing, and all eight own checks of
+`make signoff` pass in both.
 That run, the closure run, is `make signoff RECORD=1` from a fresh clone of
 commit d532a26 with an empty `build/`: it rebuilt the final database from
 the RTL in 2 h 8 min, repeating run 08's routing and both ECO rounds exactly,
-and signed it off in 44 minutes, with a record equal to `runs/signoff.csv`
+and signed it off in 27 minutes, with a record equal to `runs/signoff.csv`
 (`runs/closure.rst`).
 The RTL is frozen at commit 86bc4a6, and the outline is fixed from 52%
 utilization: core 2.50 x 1.368 mm, die 3.22 x 2.088 mm
@@ -47,7 +49,7 @@ Figures below name their run.
 | static IR drop | at most 1.6% | VDD 0.31%, VSS 0.22% | sign-off ir, closure run |
 | EM at 1.25 x current | under 60% of the DC limit | worst 0.450 of the limit (Metal1) | `scripts/check_em`, closure run |
 | DRC, main rules | clean | pass on the sealed and filled GDS: the kit's main rules and density, extra rules off | sign-off drc, closure run |
-| DRC, extra rules | clean | not yet ended on the final GDS; on the unfilled base GDS before ECO only density rules, which the fill serves, failed | `make drc-extra` on the closure run's GDS, runs/closure.rst |
+| DRC, extra rules | clean | pass on the sealed and filled GDS: 863 rules with the extra ones, 0 markers outside the kit's black boxes, 4,067 s | `make drc-extra` on the closure run's GDS, runs/closure.rst |
 | LVS | clean | pass | sign-off lvs, closure run |
 | gate simulation | every run on both netlists | 12 runs pass on the synthesized and the final netlist, BIST and bist_fault included (24 of 24 items) | sign-off gatesim, closure run |
 | equivalence, crossings | proved, listed | pass | sign-off equiv, rtl and crossings, closure run |
@@ -75,21 +77,25 @@ clock-domain crossing list; coverage and mutants in CI; the hand-off views
 (`make views`), reports (`make reports`) and the generated bonding table
 (`doc/bonding_table.rst`); the layer check in `make signoff` and its
 self-test in CI; the whole recorded sign-off of the final database, SIGNOFF
-PASS with every own check passing (closure run, `runs/closure.rst`).
+PASS with every own check passing (closure run, `runs/closure.rst`); the
+kit's extra DRC rules on the final GDS, clean (`runs/closure.rst`); release
+1.0, a `--release` run with SIGNOFF PASS and the views and reports of the
+same database (`runs/release_1_0.rst`).
 
-Open:
-- The kit's extra DRC rules on the final sealed and filled GDS: the run was started beside the closure run and had not ended at this commit.
-- Release 1.0: a `--release` run after the record, with the views and
-  reports from the same database.
+Open: nothing of the sign-off (there is no `signoff/pending`).
+The known weaknesses below stay in this revision.
 
 The specification's layer rule (signal and clock nets on Metal1 to Metal5
 and TopMetal1, TopMetal2 supply only) is judged by `scripts/check_layers`
 on the final database, in `make signoff`: the sign-off's routing limit is
 TopMetal2, since the kit's bond pad reaches TopMetal2 on each of the 44
 signal pads.
-The sign-off's drc check reads the kit's main rules; its extra rules
-(`extra_rules = false` in `signoff/horsefly_rx.toml`, and a `--release` of
-over 10,000 cells leaves them out too) were run once with `make drc-extra`.
+The sign-off's drc check reads the kit's main rules and density (591
+rules); its extra rules (`extra_rules = false` in
+`signoff/horsefly_rx.toml`, and a `--release` of over 10,000 cells leaves
+them out too) were run once with `make drc-extra` on the closure run's GDS
+(863 rules, clean). The DRC rows above say which rule set each figure comes
+from.
 
 Known weaknesses (`doc/integration.rst`, Known weaknesses):
 - The carrier loop pulls in only from within about 0.08 turn of a multiple
@@ -113,6 +119,45 @@ Known weaknesses (`doc/integration.rst`, Known weaknesses):
 - The Liberty views write the supply pins as plain inputs, and the LVS
   netlist of `make views` has not been read by an LVS tool here (the
   sign-off's lvs stands).
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`, the commit that adds `runs/release_1_0.rst`.
+Its database was built by `make signoff RECORD=1` from a fresh clone of
+commit d532a26 with an empty `build/` (the closure run), and signed off with
+`make signoff RELEASE=1` in the same checkout at commit f8ef1c9; from
+d532a26 to v1.0 only `README.md`, `runs/` and `doc/` changed.
+The sign-off refuses `--record` with `--release` in one run ("CI and releases
+compare figures with the record; write it in a run of your own"), so the
+release is those two runs of one checkout, the record first.
+
+| target | release run |
+|---|---|
+| sign-off | SIGNOFF PASS at horsefly_rx with `--release`: 30 checks pass, the record among them (17 figures equal to `runs/signoff.csv`); frozen, rebuilt, levels and faults have nothing to judge |
+| own checks | 8 of 8 pass: insertion delay, trunks, EM, utilization, layers, scan shift, four-state reset |
+| setup / hold | +0.206 ns at slow_1p08V_125C / +0.094 ns at fast_1p32V_m40C, worst of the four modes |
+| power, IR, EM | 41.77 mW; VDD 0.305%, VSS 0.220%; worst 0.450 of the EM limit |
+| DRC, LVS, gate simulation | pass, pass, 24 of 24 items |
+| coverage, mutants | 99.4% / 98.0%; 27 of 30, 20 of 20 control |
+| die area | 6,723,360 um2 |
+| views | `make views`: GDS, die LEF, three Liberty models, two netlists, three SPEF, four SDC, the LVS netlist; `scripts/check_lvs_netlist` passes (156,091 instances, 48 ports) |
+| reports | `make reports`: 12 timing runs (4 modes x 3 corners), 0 failing endpoints, worst setup and hold 0.0 ps from the sign-off's and every run within 10 ps; IR; EM; the bonding table equal to `doc/bonding_table.csv` |
+
+Every figure equals the README's figure from the closure run; the bench time
+alone differs (34.3 s against 33.0 s).
+Not run: the extra DRC rules in the release run itself (run once on the same
+GDS, clean); an LVS tool on the LVS netlist of `make views` (the sign-off's
+lvs stands); the flow's own `make lvs`, which fails as installed; faults and
+levels had nothing to judge. The known weaknesses are those listed in
+Status above.
+
+To rebuild release 1.0: clone the repository at `v1.0`, make `build/` an
+empty folder (or a link to one), and run `make signoff RECORD=1`, then
+`make signoff RELEASE=1` (about 2 h 10 min for the build and 25 minutes for
+each sign-off run on 15 cores).
+Then `make views` and `make reports` write the hand-off views into
+`build/views/` and the reports into `build/reports/` (about 1 minute each).
+Stage times and report lines are in `runs/release_1_0.rst`.
 
 ## Use
 
