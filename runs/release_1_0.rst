@@ -16,7 +16,11 @@ Commits
   Every stage of the flow kept its stamp, since no input of it changed
   between the two commits, so the release run went straight to the sign-off
   step on the same database.
-- Tagged v1.0 on the commit that adds this record.
+- Tagged v1.0 on the commit that completes this record (it was first added
+  in ce7c2f1).
+- CI, ``.ci/run`` with an empty HOME on a fresh clone of ce7c2f1, passed its
+  14 checks in 20 minutes (signoff_function 282 s: lock, design, bench,
+  coverage, mutants).
   Between d532a26 and v1.0 only ``README.md``, ``runs/`` and ``doc/``
   changed (``git diff --stat d532a26 v1.0``).
 

@@ -20,7 +20,7 @@ horsefly_rx (29 checks pass; frozen, rebuilt, levels, faults and record have
 nothing to judge), a `--release` run of the same database ends in SIGNOFF
 PASS with its record check passing, and all eight own checks of
 `make signoff` pass in both.
-That run, the closure run, is `make signoff RECORD=1` from a fresh clone of
+The recorded run, the closure run, is `make signoff RECORD=1` from a fresh clone of
 commit d532a26 with an empty `build/`: it rebuilt the final database from
 the RTL in 2 h 8 min, repeating run 08's routing and both ECO rounds exactly,
 and signed it off in 27 minutes, with a record equal to `runs/signoff.csv`
@@ -122,7 +122,8 @@ Known weaknesses (`doc/integration.rst`, Known weaknesses):
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`, the commit that adds `runs/release_1_0.rst`.
+Release 1.0 is tagged `v1.0`, the commit that completes its record in
+`runs/release_1_0.rst` (first added in ce7c2f1).
 Its database was built by `make signoff RECORD=1` from a fresh clone of
 commit d532a26 with an empty `build/` (the closure run), and signed off with
 `make signoff RELEASE=1` in the same checkout at commit f8ef1c9; from
@@ -145,6 +146,8 @@ release is those two runs of one checkout, the record first.
 
 Every figure equals the README's figure from the closure run; the bench time
 alone differs (34.3 s against 33.0 s).
+CI (`.ci/run` with an empty HOME, on a fresh clone of ce7c2f1) passed its 14
+checks.
 Not run: the extra DRC rules in the release run itself (run once on the same
 GDS, clean); an LVS tool on the LVS netlist of `make views` (the sign-off's
 lvs stands); the flow's own `make lvs`, which fails as installed; faults and
