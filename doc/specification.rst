@@ -318,11 +318,176 @@ Without them every step is biased by half an LSB, and mu drifts by about
 12/64 instant over a slot.
 A monitor-mode channel leaves its loop state unchanged.
 
-The loops pull in from a carrier phase within about 0.08 turn of a multiple
-of 1/3 turn on both antennas.
-The detector has no acquisition of the carrier phase at the start of a
-burst, so a burst that starts outside that range is not demodulated
-(``model.rst``, Performance).
+These loops pull in only from a carrier phase within about 0.08 turn of a
+multiple of 1/3 turn on both antennas, so the first symbols of a burst may
+take the acquisition step below in place of this update.
+
+Carrier phase acquisition
+-------------------------
+
+A burst arrives with an arbitrary carrier phase on each antenna.
+The per-survivor phase index absorbs a common offset of a multiple of 1/3
+turn, so acquisition must bring the two antennas to the same phase and their
+common phase to within about 0.06 turn of a multiple of 1/3 turn before the
+tracking loops take over.
+Beyond that the detector follows wrong paths with metrics as high as the
+right one's, so no test on the path metrics can tell a false lock, and the
+decision-directed errors are unusable for the common phase
+(``model.rst``, Acquisition study).
+
+Symbols s = 0 to K - 1 of an H-CPM slot (K = 12) run the lock test below.
+A symbol that passes takes the loop update of 1.0.
+A symbol that fails takes the acquisition step, whose result replaces the
+loop update's.
+Every burst therefore starts from its parity's stored loop state, and a
+subscriber whose carrier has run on since its last burst keeps the tracking
+update.
+Symbol K and later always take the loop update.
+A monitor-mode symbol takes neither, and a channel that changes from monitor
+to H-CPM is judged at symbol 0 of its slot like any other.
+
+Sample angles.
+Each of the eight samples u[ant][i] gets its angle in 1/1024 turn from the
+vectoring routine below, ``phi[ant][i] = angle(uI << 10, uQ << 10)``.
+
+Antenna difference.
+With ``wrap(x) = ((x + 512) mod 1024) - 512`` and
+``D_i = wrap(phi[B][i] - phi[A][i])``::
+
+    delta = wrap(D_0 + ((wrap(D_1 - D_0) + wrap(D_2 - D_0) + wrap(D_3 - D_0) + 2) >>> 2))
+
+Cube phasor.
+Cubing a sample removes the phase index, because three times 1/3 turn is a
+whole turn, and leaves three times the carrier error and a data term.
+The three terms below are weighted so that their data terms largely cancel
+over the symbols of a burst.
+Each antenna is first turned to the antennas' mean phase, by
+``h = +(delta >>> 1)`` for A and ``h = -(delta >>> 1)`` for B, and for each
+term (n, o, w) of the table::
+
+    alpha = (3 * sum over i of n_i * (phi[ant][i] + h) - o) mod 1024
+    z_I  += w * COS[alpha >>> 2]
+    z_Q  += w * SIN[alpha >>> 2]
+
+summed over both antennas and the three terms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - exponents n_0 to n_3
+     - offset o (1/1024 turn)
+     - weight w
+   * - cube of sample 1
+     - 0, 1, 0, 0
+     - -121
+     - 1
+   * - cube of sample 3
+     - 0, 0, 0, 1
+     - 133
+     - 2
+   * - cubes of samples 2 and 3 over the cube of sample 1
+     - 0, -1, 1, 1
+     - 4
+     - 2
+
+The offsets are the mean phases of the terms at zero carrier error, and the
+weights are the least-squares weights of the study rounded to 1 and 2.
+
+Lock test.
+The symbol passes when ``|delta| <= 16``, ``z_I > 0`` and
+``16 * |z_Q| <= 5 * z_I``, that is, when both antennas already lie within
+about 0.016 turn of the stored phases by this symbol's estimate.
+The test uses only the stored loop state and this symbol's samples.
+
+Acquisition step.
+With the loop state (mu, theta_A, theta_B, freq) before the symbol::
+
+    psi    = angle((PRIOR[s] + z_I) << 4, z_Q << 4)
+    common = (psi * 341 + 512) >>> 10
+    half   = (delta + 2^(ALIGN[s] - 1)) >>> ALIGN[s]
+    theta_A = (theta_A + freq + common - half) mod 1024
+    theta_B = (theta_B + freq + common + half) mod 1024
+
+At s = 0 the step also sets mu = 32 and freq = 0, and at later symbols it
+leaves them unchanged, because their detectors need the carrier.
+psi is three times the common error, so common is a third of it, rounded.
+PRIOR[s] stands for the length of the cube phasors summed over the earlier
+symbols of the burst.
+Adding it before the angle is taken makes each step the update of a running
+circular mean, so the common phase settles like a coherent average without
+any stored sum.
+The table is half the mean length that the study measured with the carrier
+removed exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - PRIOR[s]
+     - ALIGN[s]
+     - largest common step (LSB)
+     - largest antenna step (LSB)
+     - largest step per antenna (LSB)
+   * - 0, 1
+     - 0, 225
+     - 1
+     - 170
+     - 256
+     - 426
+   * - 2, 3
+     - 334, 448
+     - 2
+     - 170
+     - 128
+     - 298
+   * - 4 to 7
+     - 565, 680, 798, 921
+     - 3
+     - 170
+     - 64
+     - 234
+   * - 8 to 10
+     - 1041, 1153, 1273
+     - 4
+     - 170
+     - 32
+     - 202
+   * - 11
+     - 1395
+     - 4
+     - 63
+     - 32
+     - 95
+
+The phasor sum is at most about 1,275 long, so a prior below that leaves
+the common step its full range of 1/6 turn, and PRIOR[11] bounds it to
+63 LSB.
+
+Angle routine.
+``angle(x, y)`` is a vectoring CORDIC in 1/4096 turn with twelve steps.
+If x < 0, the vector is negated and the angle starts at 2,048, else at 0.
+Step k = 0 to 11 turns the vector by ``ATAN[k]`` towards the x axis::
+
+    if y > 0:  x, y, a = x + (y >>> k), y - (x >>> k), a + ATAN[k]
+    else:      x, y, a = x - (y >>> k), y + (x >>> k), a - ATAN[k]
+
+with ``ATAN = 512, 302, 160, 81, 41, 20, 10, 5, 3, 1, 1, 0``
+(``floor(4096 * atan(2^-k) / (2 pi) + 0.5)``), and the result is
+``wrap((a + 2) >>> 2)`` in 1/1024 turn.
+The shifted inputs keep the result within 1.5/1024 turn of the true angle.
+
+Timing structure.
+The acquisition runs in the loop-update stage on the samples and loop state
+that the stage already holds.
+Its angles are computed one CORDIC step per cycle, and the product
+psi x 341 takes the stage's shared multiplier after the loop update's 24
+products, with a register after every step.
+Its result enters its own register through its own adder, and a 2:1 select
+between that register and the loop update's result feeds the context write
+data at the loop-state write cycle.
+The loop update's error-to-next-state path, the slowest path of 1.0, keeps
+its depth, and no timing exception is added.
 
 Differential detector
 ---------------------

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import sys
 
@@ -175,6 +176,88 @@ def loop_update(loop, e_a, e_b, e_t):
     theta_b = (theta_b + freq + clamp((e_b + 1024) >> 11, -16, 15)) % 1024
     freq = clamp(freq + ((e_a + e_b + 8192) >> 14), -32, 31)
     mu = clamp(mu + clamp((e_t + 4096) >> 13, -2, 2), 0, 63)
+    return mu, theta_a, theta_b, freq
+
+
+# carrier phase acquisition (revision 1.1)
+
+ACQ_FIRST = 0                    # the first symbol that may acquire
+ACQ_SYMBOLS = 12                 # K: symbols ACQ_FIRST to K - 1 may acquire, symbol K tracks
+ALIGN_SHIFT = (1, 1, 2, 2, 3, 3, 3, 3, 4, 4, 4, 4)      # antenna alignment gear by s
+# common-phase gear by s: half the mean length of the cube phasors summed over symbols 0 to s - 1
+PRIOR = (0, 225, 334, 448, 565, 680, 798, 921, 1041, 1153, 1273, 1395)
+LOCK_ALIGN = 16                  # locked when |delta| <= 16 and the cube phasor lies within +-17 degrees
+MU_START = 32
+THIRD = 341                      # 1/3 in 1/1024
+CORDIC_STEPS = 12
+# atan(2^-k) in 1/4096 turn
+ATAN = tuple(int(math.floor(4096 * math.atan(2.0 ** -k) / (2 * math.pi) + 0.5)) for k in range(CORDIC_STEPS))
+# cube terms: exponents of the cubes of samples 0 to 3, offset in 1/1024 turn, weight
+CUBE_TERMS = (
+    ((0, 1, 0, 0), -121, 1),
+    ((0, 0, 0, 1), 133, 2),
+    ((0, -1, 1, 1), 4, 2),
+)
+
+
+def shift_round(x, k):
+    return x if k == 0 else (x + (1 << (k - 1))) >> k
+
+
+def wrap10(x):
+    return ((x + 512) % 1024) - 512
+
+
+def vector_angle(x, y):
+    # angle of x + jy in 1/1024 turn (-512 to 511), by CORDIC vectoring
+    angle = 0
+    if x < 0:
+        x, y = -x, -y
+        angle = 2048
+    for k in range(CORDIC_STEPS):
+        if y > 0:
+            x, y, angle = x + (y >> k), y - (x >> k), angle + ATAN[k]
+        else:
+            x, y, angle = x - (y >> k), y + (x >> k), angle - ATAN[k]
+    return wrap10((angle + 2) >> 2)
+
+
+def sample_angles(u):
+    return [[vector_angle(u[ant][i][0] << 10, u[ant][i][1] << 10) for i in range(4)] for ant in range(2)]
+
+
+def antenna_difference(angles):
+    diff = [wrap10(angles[1][i] - angles[0][i]) for i in range(4)]
+    spread = sum(wrap10(diff[i] - diff[0]) for i in range(1, 4))
+    return wrap10(diff[0] + ((spread + 2) >> 2))
+
+
+def cube_phasor(angles, delta):
+    # both antennas turned to their mean phase, then each cube term as a table phasor
+    half = delta >> 1
+    z_i = z_q = 0
+    for ant, turn in ((0, half), (1, -half)):
+        for exponents, offset, weight in CUBE_TERMS:
+            angle = sum(3 * n * (angles[ant][i] + turn) for i, n in enumerate(exponents)) - offset
+            index = (angle % 1024) >> 2
+            z_i += weight * COS[index]
+            z_q += weight * SIN[index]
+    return z_i, z_q
+
+
+def locked(delta, z_i, z_q):
+    return abs(delta) <= LOCK_ALIGN and z_i > 0 and 16 * abs(z_q) <= 5 * z_i
+
+
+def acquire(loop_old, s, delta, z_i, z_q):
+    mu, theta_a, theta_b, freq = loop_old
+    if s == ACQ_FIRST:
+        mu, freq = MU_START, 0
+    psi = vector_angle((PRIOR[s] + z_i) << 4, z_q << 4)
+    common = (psi * THIRD + 512) >> 10
+    half = shift_round(delta, ALIGN_SHIFT[s])
+    theta_a = (theta_a + loop_old[3] + common - half) % 1024
+    theta_b = (theta_b + loop_old[3] + common + half) % 1024
     return mu, theta_a, theta_b, freq
 
 
@@ -478,11 +561,25 @@ class Receiver:
             ua = u[ant]
             e_t += (ua[2][0] - ua[0][0]) * ref[1][0] + (ua[2][1] - ua[0][1]) * ref[1][1]
             e_t += (ua[3][0] - ua[1][0]) * ref[2][0] + (ua[3][1] - ua[1][1]) * ref[2][1]
-        st.set_loop(parity, *loop_update(st.loop(parity), err[0], err[1], e_t))
-
         rec.update(pm_old=pm_old, p_old=p_old, bm=bm, pm=pm, p=p, decision=decision,
                    margins=margin, best=best, runner=runner, d=d, dq=dq, m2=m2,
                    e_a=err[0], e_b=err[1], e_t=e_t, symbol=best >> 2)
+        loop_old = st.loop(parity)
+        acquiring = False
+        if ACQ_FIRST <= s < ACQ_SYMBOLS:
+            angles = sample_angles(u)
+            delta = antenna_difference(angles)
+            z_i, z_q = cube_phasor(angles, delta)
+            acquiring = not locked(delta, z_i, z_q)
+            rec.update(angles=angles, delta=delta, z=(z_i, z_q))
+        if acquiring:
+            st.set_loop(parity, *self.acquire(loop_old, s, delta, z_i, z_q, rec))
+        else:
+            st.set_loop(parity, *loop_update(loop_old, err[0], err[1], e_t))
+        rec['acquiring'] = acquiring
+
+    def acquire(self, loop_old, s, delta, z_i, z_q, rec):
+        return acquire(loop_old, s, delta, z_i, z_q)
 
     # traceback and soft bits of symbol t - 19
 
