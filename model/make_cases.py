@@ -14,7 +14,7 @@ SLOT = 80
 
 class Case:
     def __init__(self, name, rounds, seed, snr_db, timing, freq, tags=None, monitor=None,
-                 misaligned=(), cut=None, extra=None, new_phase=False, phase_spread=0.04):
+                 misaligned=(), cut=None, extra=None, renew=False, aligned=False):
         self.name = name
         self.rounds = rounds
         self.instants = 4 * rounds + 4
@@ -27,11 +27,19 @@ class Case:
         self.misaligned = list(misaligned)
         self.cut = cut
         self.extra = extra
-        self.new_phase = new_phase
-        self.phase_spread = phase_spread
+        self.renew = renew
+        self.aligned = aligned
 
     def mode_mask(self, slot):
         return sum(1 << c for c in range(hm.CHANNELS) if self.monitor(slot, c))
+
+    # an h-cpm burst after monitor mode in either of the two slots before it starts afresh
+    def new_subscriber(self, slot, channel):
+        if slot < 2 or self.renew:
+            return True
+        if self.monitor(slot, channel):
+            return False
+        return self.monitor(slot - 1, channel) or self.monitor(slot - 2, channel)
 
 
 def mixed_modes(slot, channel):
@@ -41,14 +49,17 @@ def mixed_modes(slot, channel):
             return slot % 2 == 0
         if group == 2:
             return slot % 2 == 1
+        return False
+    if channel >= 72 and group == 5:
+        return slot < 2
     return group == 5
 
 
 CASES = [
-    Case('workload', 40, 101, 20.0, 0.12, 2.0),
-    Case('noisy', 40, 202, 7.0, 0.3, 6.0, phase_spread=0.08),
-    Case('slots', 60, 303, 20.0, 0.12, 2.0, monitor=mixed_modes),
-    Case('framing', 40, 404, 20.0, 0.12, 2.0, misaligned=[50], cut=(30, 250), extra=(100, 9)),
+    Case('workload', 72, 101, 20.0, 0.12, 2.0, renew=True),
+    Case('noisy', 40, 202, 7.0, 0.3, 6.0),
+    Case('slots', 84, 303, 20.0, 0.12, 2.0, monitor=mixed_modes),
+    Case('framing', 40, 404, 20.0, 0.12, 2.0, misaligned=[50], cut=(30, 250), extra=(100, 9), aligned=True),
     Case('restart', 31, 505, 20.0, 0.12, 2.0, monitor=lambda slot, channel: channel % 8 == 3),
     Case('overflow', 84, 606, 20.0, 0.12, 2.0, tags=[0, SLOT]),
 ]
@@ -64,34 +75,36 @@ class Scenario:
         samples = []
         instants = np.arange(case.instants)
         for channel in range(hm.CHANNELS):
-            subscribers = []
-            for parity in range(2):
-                subscribers.append({
-                    'timing': 0.5 + rng.uniform(-case.timing, case.timing),
-                    'freq': rng.uniform(-case.freq, case.freq) / 1024.0,
-                    'phases': self.carrier_phases(rng),
-                })
+            subscribers = [None, None]
             bursts = []
             for k, start in enumerate(tags):
                 end = tags[k + 1] if k + 1 < len(tags) else case.instants + 8
                 length = (end - start) // 4 + 2
+                if case.new_subscriber(k, channel):
+                    subscribers[k % 2] = self.subscriber(rng)
                 sub = subscribers[k % 2]
-                phases = self.carrier_phases(rng) if case.new_phase else sub['phases']
                 if case.monitor(k, channel):
-                    burst = wf.Burst('dqpsk', start, length, rng, 0.5, sub['freq'] / 4.0, phases)
+                    burst = wf.Burst('dqpsk', start, length, rng, 0.5, sub['freq'] / 4.0, sub['phases'])
                 else:
-                    burst = wf.Burst('cpm', start, length, rng, sub['timing'], sub['freq'], phases)
+                    burst = wf.Burst('cpm', start, length, rng, sub['timing'], sub['freq'], sub['phases'])
                 bursts.append(burst)
             self.bursts.append(bursts)
             samples.append(wf.channel_samples(bursts, tags, instants, snr, rng))
         self.samples = samples
         self.build_events()
 
+    def subscriber(self, rng):
+        case = self.case
+        return {
+            'timing': 0.5 + rng.uniform(-case.timing, case.timing),
+            'freq': rng.uniform(-case.freq, case.freq) / 1024.0,
+            'phases': self.carrier_phases(rng),
+        }
+
     def carrier_phases(self, rng):
-        spread = self.case.phase_spread
-        if spread is None:
-            return rng.random(2)
-        return rng.integers(0, 3) / 3.0 + rng.uniform(-spread, spread, 2)
+        if self.case.aligned:
+            return rng.integers(0, 3) / 3.0 + rng.uniform(-0.04, 0.04, 2)
+        return rng.random(2)
 
     def build_events(self):
         case = self.case

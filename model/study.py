@@ -138,13 +138,13 @@ class Burst(wf.Burst):
     pass
 
 
-def scenario(seed, snr, slots, renew, aligned, timing=0.12, freq=2.0):
+def scenario(seed, snr, slots, renew, aligned, timing=0.12, freq=2.0, length=SLOT_SYMBOLS):
     """Samples and bursts of 96 channels.  renew: every slot starts a new
     subscriber ('new'), or the first two slots do and the rest continue with
     their carrier run on ('continue')."""
     rng = np.random.default_rng(seed)
-    slot_instants = 4 * SLOT_SYMBOLS
-    rounds = SLOT_SYMBOLS * slots + 20
+    slot_instants = 4 * length
+    rounds = length * slots + 20
     count = 4 * rounds + 4
     tags = [slot_instants * k for k in range(slots)]
     instants = np.arange(count)
@@ -186,8 +186,10 @@ def scenario(seed, snr, slots, renew, aligned, timing=0.12, freq=2.0):
 
 
 def run_one(job):
-    name, seed, snr, slots, renew, aligned = job
-    tags, bursts, events, modes = scenario(seed, snr, slots, renew, aligned)
+    name, seed, snr, slots, renew, aligned = job[:6]
+    length = job[6] if len(job) > 6 else SLOT_SYMBOLS
+    last = length - 2
+    tags, bursts, events, modes = scenario(seed, snr, slots, renew, aligned, length=length)
     rx = CANDIDATES[name]()
     tag = 0
     for event in events:
@@ -205,7 +207,7 @@ def run_one(job):
                 continue
             first = start // 4
             errs = bits = early = ebits = 0
-            for s in range(LAST + 1):
+            for s in range(last + 1):
                 t = first + s + hm.DELAY
                 if t >= rounds:
                     break
@@ -231,15 +233,18 @@ def run_one(job):
 
 
 class CarrierRemoved(hm.Receiver):
-    """Loop state set to the true carrier, timing and frequency before every
-    symbol, for measuring the cube phasor without acquisition."""
+    """Loop state set to the true carrier (plus a fixed error), timing and
+    frequency before every symbol, with no acquisition."""
+    error = 0.0
+
     def channel_symbol(self, channel, t):
         st = self.channels[channel]
         slot = self.slot_of(4 * t)
         k = slot.index
         s = t - slot.round
         b = self.bursts[channel][k]
-        theta = [int(round((b.phases[ant] + b.freq * (self.tags[k] + 4 * s) / 4) * 1024)) % 1024 for ant in range(2)]
+        theta = [int(round((b.phases[ant] + self.error + b.freq * (self.tags[k] + 4 * s) / 4) * 1024)) % 1024
+                 for ant in range(2)]
         st.set_loop(k % 2, int(round(b.timing * 64)), theta[0], theta[1], int(round(b.freq * 1024)))
         self.current = (channel, k, s)
         super().channel_symbol(channel, t)
@@ -248,12 +253,17 @@ class CarrierRemoved(hm.Receiver):
         super().cpm_symbol(st, t, s, parity, u, rec)
         if 'z' in rec:
             self.phasors[self.current] = rec['z']
+        pm = rec['pm'][rec['best']]
+        pm = pm - hm.PM_MOD if pm > hm.PM_HALF else pm
+        ideal = sum(math.hypot(*u[ant][i]) for ant in range(2) for i in range(4)) * 127 / 1024
+        if 2 <= s < 8 and ideal:
+            self.growth.append(pm / (s + 1) / ideal)
 
 
-def prior_one(seed):
+def carrier_removed(seed, error=0.0):
     tags, bursts, events, modes = scenario(seed, 20.0, 4, 'new', False)
     rx = CarrierRemoved()
-    rx.bursts, rx.tags, rx.phasors = bursts, tags, {}
+    rx.bursts, rx.tags, rx.phasors, rx.growth, rx.error = bursts, tags, {}, [], error
     tag = 0
     for event in events:
         pulse = (event >> 9) & 1
@@ -261,6 +271,65 @@ def prior_one(seed):
             rx.mode_register = modes[tag]
             tag += 1
         rx.port.byte(pulse, (event >> 8) & 1, event & 0xFF)
+    return tags, bursts, rx
+
+
+def held_one(job):
+    seed, error = job
+    tags, bursts, rx = carrier_removed(seed, error)
+    errs = bits = 0
+    for channel in range(hm.CHANNELS):
+        for k, start in enumerate(tags):
+            for s in range(FIRST, LAST + 1):
+                t = start // 4 + s + hm.DELAY
+                if t >= rx.rounds():
+                    break
+                byte = rx.output[t][channel]
+                got = ((byte >> 7) & 1, (byte >> 3) & 1)
+                errs += sum(1 for j in range(2) if got[j] != bursts[channel][k].bits(s)[j])
+                bits += 2
+    return errs, bits, rx.growth
+
+
+def held(pool, runs, seed):
+    """Bit errors and best-metric growth with the loops held at a fixed
+    carrier error (the tracking detector's tolerance)."""
+    for error in (0.0, 0.04, 0.06, 0.08, 0.12, 1 / 6.0):
+        parts = pool.map(held_one, [(seed + k, error) for k in range(runs)])
+        errs = sum(p[0] for p in parts)
+        bits = sum(p[1] for p in parts)
+        growth = [g for p in parts for g in p[2]]
+        lo, hi = wilson(errs, bits)
+        print('held error %.3f turn  BER %.4f [%.4f, %.4f] of %d bits  best-metric growth per symbol %.3f (sd %.3f)' % (
+            error, errs / bits, lo, hi, bits, sum(growth) / len(growth),
+            math.sqrt(sum(g * g for g in growth) / len(growth) - (sum(growth) / len(growth)) ** 2)))
+
+
+def coherent_one(seed):
+    tags, bursts, rx = carrier_removed(seed)
+    out = []
+    for channel in range(hm.CHANNELS):
+        for k in range(len(tags)):
+            z_i = sum(rx.phasors[(channel, k, s)][0] for s in range(hm.ACQ_SYMBOLS))
+            z_q = sum(rx.phasors[(channel, k, s)][1] for s in range(hm.ACQ_SYMBOLS))
+            out.append(abs(math.atan2(z_q, z_i)) / (2 * math.pi) / 3)
+    return out
+
+
+def coherent(pool, runs, seed):
+    """The cube phasors of symbols 0 to K - 1 summed coherently with the
+    carrier removed: the share of bursts whose sum points off by more than
+    0.06 and 0.08 turn."""
+    errors = [e for part in pool.map(coherent_one, [seed + k for k in range(runs)]) for e in part]
+    for limit in (0.04, 0.06, 0.08):
+        n = sum(1 for e in errors if e > limit)
+        lo, hi = wilson(n, len(errors))
+        print('coherent sum over symbols 0 to %d: %d of %d bursts off by more than %.2f turn = %.4f [%.4f, %.4f]' % (
+            hm.ACQ_SYMBOLS - 1, n, len(errors), limit, n / len(errors), lo, hi))
+
+
+def prior_one(seed):
+    tags, bursts, rx = carrier_removed(seed)
     lengths = [[] for _ in range(hm.ACQ_SYMBOLS)]
     for channel in range(hm.CHANNELS):
         for k in range(len(tags)):
@@ -335,11 +404,18 @@ def main():
     parser.add_argument('--jobs', type=int, default=8)
     parser.add_argument('--seed', type=int, default=7000)
     parser.add_argument('--prior', action='store_true', help='measure the PRIOR table instead')
+    parser.add_argument('--held', action='store_true', help='the detector with the loops held at fixed errors')
+    parser.add_argument('--coherent', action='store_true', help='the cube terms summed with the carrier removed')
     args = parser.parse_args()
-    if args.prior:
-        # its own seeds, apart from those of the figures
+    # the probes take their own seeds, apart from those of the figures
+    if args.prior or args.held or args.coherent:
         with Pool(args.jobs) as pool:
-            print('PRIOR =', tuple(prior_table(pool, args.runs, args.seed + 2000)))
+            if args.prior:
+                print('PRIOR =', tuple(prior_table(pool, args.runs, args.seed + 2000)))
+            if args.held:
+                held(pool, args.runs, args.seed + 3000)
+            if args.coherent:
+                coherent(pool, args.runs, args.seed + 4000)
         return 0
     plan = [(name, snr, renew, aligned) for name in args.candidates for snr, renew, aligned in PLAN]
     # aligned starts are the first burst of each parity after a restart, from the initial loop state

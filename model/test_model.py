@@ -90,6 +90,75 @@ def test_loop_update():
     assert hm.unpack_loop(word) == (17, 1000, 3, -32)
 
 
+def test_vector_angle():
+    for x, y, angle in ((1000, 0, 0), (1000, 1000, 128), (0, 1000, 256), (-1000, 1000, 384),
+                        (-1000, 0, -512), (-1000, -1000, -384), (0, -1000, -256), (1000, -1000, -128)):
+        assert hm.vector_angle(x, y) == angle, (x, y)
+        assert hm.vector_angle(x << 10, y << 10) == angle, (x, y)
+    for radius in (1 << 12, 1 << 16, 1 << 22):
+        for k in range(1000):
+            turn = (k + 0.3) / 1000
+            x = round(radius * math.cos(2 * math.pi * turn))
+            y = round(radius * math.sin(2 * math.pi * turn))
+            exact = 1024 * math.atan2(y, x) / (2 * math.pi)
+            error = (hm.vector_angle(x, y) - exact + 512) % 1024 - 512
+            assert abs(error) <= 1.5, (x, y, error)
+
+
+def test_antenna_difference():
+    u = [[(100, 0), (0, 100), (-7, -7), (0, -3000)], [(-100, 0), (7, -7), (500, 500), (3000, 0)]]
+    assert hm.sample_angles(u) == [[0, 256, -384, -256], [-512, -128, 128, 0]]
+    assert [hm.wrap10(x) for x in (511, 512, -512, -513, 1030)] == [511, -512, -512, 511, 6]
+
+    # differences 10, 20, -24 and -10, mean -1
+    assert hm.antenna_difference([[0, 100, -500, 300], [10, 120, 500, 290]]) == -1
+    # differences on both sides of half a turn, mean 512
+    assert hm.antenna_difference([[0, 0, 0, 0], [500, -500, 510, -510]]) == -512
+
+
+def test_cube_phasor():
+    # antennas turned by +15 and -15 to [15, 23, 115, 35] and [-15, -23, 45, 25];
+    # term angles 69 + 121, 105 - 133, 381 - 4 and -69 + 121, 75 - 133, 279 - 4
+    angles = [[0, 8, 100, 20], [0, -8, 60, 40]]
+    indices = (47, 249, 249, 94, 94, 13, 241, 241, 68, 68)
+    expect = (sum(hm.COS[n] for n in indices), sum(hm.SIN[n] for n in indices))
+    assert hm.cube_phasor(angles, 30) == expect
+    assert hm.cube_phasor(angles, 31) == expect
+
+    # both antennas turned to -384, -256 and -128 on samples 1 to 3: terms at
+    # 127 - j6, twice -127 + j6 and twice 127 - j3 on each antenna
+    angles = [[0, -256, -128, 0], [-256, -512, -384, -256]]
+    assert hm.cube_phasor(angles, -256) == (254, 0)
+
+
+def test_lock():
+    # |delta| <= 16 and 16 |z_q| <= 5 z_i, each at its limit
+    assert hm.locked(16, 160, 50) and hm.locked(-16, 160, -50)
+    assert not hm.locked(17, 160, 50) and not hm.locked(-17, 160, -50)
+    assert not hm.locked(0, 160, 51) and not hm.locked(0, 160, -51)
+    assert not hm.locked(0, 0, 0) and not hm.locked(0, -160, 0)
+
+
+def test_shift_round():
+    assert [hm.shift_round(x, 0) for x in (-3, 0, 7)] == [-3, 0, 7]
+    assert [hm.shift_round(x, 1) for x in (5, -5, 4, -4, 1, -1)] == [3, -2, 2, -2, 1, 0]
+    assert [hm.shift_round(x, 2) for x in (6, -6, -7, 2, -2, 5)] == [2, -1, -2, 1, 0, 1]
+
+
+def test_acquire():
+    # past the prior the phasor lies at j300 or -300 - j300, so psi = 256 or -384 and
+    # the common correction is 85 or -128. the prior and the gears are tuned tables and
+    # come from the model, and a difference of -256 splits the antennas by 256 >> gear.
+    old = (40, 1000, 10, 5)
+    first = hm.ACQ_FIRST
+    for s, z_i, z_q, common, mu, freq in ((first, 0, 300, 85, 32, 0),
+                                          (first + 1, 0, 300, 85, 40, 5),
+                                          (first + 4, -300, -300, -128, 40, 5)):
+        half = 256 >> hm.ALIGN_SHIFT[s]
+        expect = (mu, (1005 + common + half) % 1024, (15 + common - half) % 1024, freq)
+        assert hm.acquire(old, s, -256, z_i - hm.PRIOR[s], z_q) == expect, s
+
+
 def test_soft_bits():
     assert hm.soft_byte(3, 2, 2, 3) == 0x5B
     assert hm.soft_byte(0, 0, 3, 0) == 0xFF

@@ -6,8 +6,11 @@ import odb
 
 parser = argparse.ArgumentParser(prog='scripts/check_utilization')
 parser.add_argument('database', help='placed or final .odb')
-parser.add_argument('--target', type=float, default=52.0, help='percent')
-parser.add_argument('--band', type=float, nargs=2, default=[51.0, 53.0], metavar=('LOW', 'HIGH'), help='percent')
+parser.add_argument('--die', type=float, nargs=2, default=[3220.0, 2088.0], metavar=('WIDTH', 'HEIGHT'), help='um')
+parser.add_argument('--core', type=float, nargs=2, default=[2500.0, 1368.0], metavar=('WIDTH', 'HEIGHT'), help='um')
+parser.add_argument('--ceiling', type=float, default=60.0, help='percent')
+parser.add_argument('--reference', type=float, default=52.0,
+                    help='percent at which the outline was fixed, reported for comparison only')
 args = parser.parse_args()
 
 if not os.path.isfile(args.database):
@@ -46,22 +49,29 @@ for inst in block.getInsts():
               or box.xMax() > core.xMax() or box.yMax() > core.yMax()):
             misses.append('%s (%s) lies outside the core' % (inst.getName(), master.getName()))
 
+# the outline
+die = block.getDieArea()
+for name, box, want in (('die', die, args.die), ('core', core, args.core)):
+    size = (box.dx() / dbu, box.dy() / dbu)
+    if abs(size[0] - want[0]) > 0.01 or abs(size[1] - want[1]) > 0.01:
+        misses.append('%s is %.2f x %.2f um, the outline is %.2f x %.2f um' % (name, size[0], size[1], want[0], want[1]))
+
 square = float(dbu * dbu)
 cell_area = counts['cells'][1] / square
 macro_area = counts['macros'][1] / square
 core_area = core.area() / square
 utilization = 100 * (cell_area + macro_area) / core_area
-low, high = args.band
 
 print('cell area    %12.1f um2  %d cells' % (cell_area, counts['cells'][0]))
 print('macro area   %12.1f um2  %d macros' % (macro_area, counts['macros'][0]))
 print('core area    %12.1f um2  %.2f x %.2f um' % (core_area, core.dx() / dbu, core.dy() / dbu))
 print('left out     %12.1f um2  %d fillers and decaps, and %d pad ring cells'
       % (counts['fillers'][1] / square, counts['fillers'][0], counts['pads'][0]))
-print('utilization  %.2f%%, %+.2f points from the target of %.1f%%, band %.1f to %.1f%%'
-      % (utilization, utilization - args.target, args.target, low, high))
-if not low <= utilization <= high:
-    misses.append('utilization %.2f%% is outside %.1f to %.1f%%' % (utilization, low, high))
+print('die          %.2f x %.2f um' % (die.dx() / dbu, die.dy() / dbu))
+print('utilization  %.2f%%, %+.2f points from the %.1f%% that fixed the outline, ceiling %.1f%%'
+      % (utilization, utilization - args.reference, args.reference, args.ceiling))
+if utilization > args.ceiling:
+    misses.append('utilization %.2f%% is above the ceiling of %.1f%%' % (utilization, args.ceiling))
 for text in misses[:20]:
     print('MISS  ' + text)
 print('check_utilization: %s, %.2f%% of the core, %d misses' % ('FAILED' if misses else 'passed', utilization, len(misses)))

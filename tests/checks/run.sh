@@ -92,9 +92,11 @@ expect 2 em_missing scripts/check_em $out/missing $out/grid.odb $lef
 # 50,489.13 um2 over a 960 x 113.4 um core is 46.45%, with fill_2, decap_4
 # and a pad left out
 expect 1 utilization_default scripts/check_utilization $out/floor.odb
-holds utilization_default "46.45% is outside 51.0 to 53.0%"
-expect 0 utilization_band scripts/check_utilization $out/floor.odb --target 46.5 --band 46.0 47.0
-holds utilization_band "check_utilization: passed, 46.45% of the core"
+holds utilization_default "core is 960.00 x 113.40 um, the outline is 2500.00 x 1368.00 um"
+expect 1 utilization_ceiling scripts/check_utilization $out/floor.odb --die 1200 400 --core 960 113.4 --ceiling 46.0
+holds utilization_ceiling "46.45% is above the ceiling of 46.0%"
+expect 0 utilization_outline scripts/check_utilization $out/floor.odb --die 1200 400 --core 960 113.4
+holds utilization_outline "check_utilization: passed, 46.45% of the core"
 
 # a small pad ring with bond pads, fillers and a diode, its netlist written
 # by the script of make views
