@@ -158,7 +158,7 @@ def write_case(directory, scenario, rx):
 
 
 def bit_errors(scenario, rx):
-    counts = {'cpm': [0, 0], 'dqpsk': [0, 0], 'cpm_inner': [0, 0]}
+    counts = {'cpm': [0, 0], 'dqpsk': [0, 0], 'cpm_inner': [0, 0], 'cpm_counted': [0, 0], 'cpm_early': [0, 0]}
     rounds = scenario.case.rounds
     for t in range(hm.DELAY, rounds):
         e = t - hm.DELAY
@@ -173,6 +173,7 @@ def bit_errors(scenario, rx):
             keys = [burst.kind]
             if burst.kind == 'cpm' and not last:
                 keys.append('cpm_inner')
+                keys.append('cpm_counted' if s >= 8 else 'cpm_early')
             for key in keys:
                 counts[key][0] += wrong
                 counts[key][1] += 2
@@ -216,12 +217,25 @@ def ratio(pair):
     return '%d/%d = %.4f' % (pair[0], pair[1], pair[0] / pair[1]) if pair[1] else 'none'
 
 
+def interval(pair, z=1.96):
+    k, n = pair
+    if not n:
+        return 'none'
+    p = k / n
+    d = 1 + z * z / n
+    c = (p + z * z / (2 * n)) / d
+    h = z * (p * (1 - p) / n + z * z / (4 * n * n)) ** 0.5 / d
+    return '%d/%d = %.4f [%.4f, %.4f]' % (k, n, p, max(0.0, c - h), c + h)
+
+
 def report(name, scenario, rx, detail):
     counts = bit_errors(scenario, rx)
     print('%s: %d rounds, %d instants, %d framing errors, %d symbols where the traced paths disagree' % (
         name, rx.rounds(), rx.complete_instants, rx.frame_errors, rx.disagreements))
     print('  bit errors  h-cpm %s  h-cpm without last symbol %s  monitor %s' % (
         ratio(counts['cpm']), ratio(counts['cpm_inner']), ratio(counts['dqpsk'])))
+    print('  h-cpm symbols 8 to the one before the last %s  symbols 0 to 7 %s' % (
+        interval(counts['cpm_counted']), interval(counts['cpm_early'])))
     if detail:
         conv = loop_convergence(scenario, rx)
         for bucket, (mu_err, freq_err) in conv.items():
@@ -244,7 +258,11 @@ def main():
     parser.add_argument('--only', nargs='*')
     parser.add_argument('--report', action='store_true')
     parser.add_argument('--high-snr', type=float)
+    parser.add_argument('--without-acquisition', action='store_true',
+                        help='report 1.0 (no acquisition) on the same stimulus, writing nothing')
     args = parser.parse_args()
+    if args.without_acquisition:
+        hm.ACQ_SYMBOLS = 0
 
     for case in CASES:
         if args.only and case.name not in args.only:
@@ -254,9 +272,9 @@ def main():
         if rx.rounds() < case.rounds:
             print('%s: only %d of %d rounds complete' % (case.name, rx.rounds(), case.rounds))
             return 1
-        if args.high_snr is None:
+        if args.high_snr is None and not args.without_acquisition:
             write_case(os.path.join(args.out, case.name), scenario, rx)
-        if args.report or args.high_snr is not None:
+        if args.report or args.high_snr is not None or args.without_acquisition:
             report(case.name, scenario, rx, args.report)
         else:
             print('%s: %d events, %d rounds' % (case.name, len(scenario.events), case.rounds))

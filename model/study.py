@@ -406,7 +406,18 @@ def main():
     parser.add_argument('--prior', action='store_true', help='measure the PRIOR table instead')
     parser.add_argument('--held', action='store_true', help='the detector with the loops held at fixed errors')
     parser.add_argument('--coherent', action='store_true', help='the cube terms summed with the carrier removed')
+    parser.add_argument('--locked-start', action='store_true',
+                        help='subscribers continuing after an aligned first burst, in slots of 20 and 80 symbols')
     args = parser.parse_args()
+    if args.locked_start:
+        plan = [(name, length) for name in ('1.0', 'cube-terms') for length in (20, SLOT_SYMBOLS)]
+        jobs = [(name, args.seed + k, 20.0, 6, 'continue', True, length) for name, length in plan for k in range(args.runs)]
+        with Pool(args.jobs) as pool:
+            results = pool.map(run_one, jobs, chunksize=1)
+        for n, (name, length) in enumerate(plan):
+            rows = [r for part in results[n * args.runs:(n + 1) * args.runs] for r in part]
+            print('slots of %d symbols  ' % length + line(figure(name, 20.0, 'continue', True, rows)), flush=True)
+        return 0
     # the probes take their own seeds, apart from those of the figures
     if args.prior or args.held or args.coherent:
         with Pool(args.jobs) as pool:
