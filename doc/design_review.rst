@@ -155,3 +155,65 @@ Second review
      - The hardware holds the datapath in reset until BIST has ended and
        A_BIST_EN has been low for two cycles, whatever CTRL[0] says.
      - bist (early clear)
+
+Revision 1.1
+------------
+
+The acquisition added in revision 1.1 was reviewed against the same
+requirements, the plan's section for the revision, and the specification's
+tracker, detector, loop-update, memory and schedule sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - The cubes of samples 1 and 3 carry the data of the last two symbols
+       as self-noise, so summed over K symbols they leave about a fifth of
+       the bursts more than 0.08 turn off at the hand-over.
+     - high
+     - A model study compares six candidates before the algorithm is fixed.
+       The chosen one adds a third cube term whose data term cancels the
+       other two, and takes each step as a running circular mean.
+     - ``model/study.py`` (outside share and burst-failure rows,
+       ``runs/study/acquisition_study.txt``). The 0.5% burst target is
+       still missed (1.2%).
+   * - R12
+     - Restarting acquisition at every burst throws away a locked carrier.
+     - high
+     - Every burst starts from its parity's stored loop state, and the
+       acquisition step replaces the tracking update only while a lock test
+       on that state and the symbol's samples fails.
+     - The study's row for continuing subscribers (0.0041 against 1.0's
+       0.1099), and the cases slots (continuing subscribers, monitor to
+       H-CPM) and workload (a new subscriber on each parity at every slot)
+   * - R13
+     - Acquisition-sized steps through the 1.0 update's clamps would
+       lengthen its error-to-next-state path, the slowest path of 1.0.
+     - medium
+     - The acquisition result has its own register and adder, and a 2:1
+       select feeds the context write data at the write cycle. The
+       specification gives the largest step per symbol of each gear.
+     - The acquisition bench in tb/unit/detector, and the signed-off setup
+       slack and worst path in the 1.1 run record
+   * - R14
+     - Counting the last symbol of a slot and the first eight made the
+       targets unreachable and the 1.0 figure incomparable.
+     - medium
+     - Every figure counts symbols 8 to the one before the last on
+       80-symbol slots, over 2,304 bursts and 327,168 bits, with a 95%
+       interval, and 1.0 is measured again the same way.
+     - ``model/study.py``; ``model/make_cases.py --report`` for the cases
+   * - R15
+     - The revision would have changed LANES and restated the 52% rule.
+     - low
+     - LANES stays 4 and the outline stays 3,220 x 2,088 um. The
+       utilization check holds the outline and a 60% ceiling, and reports
+       the difference from 52%.
+     - ``scripts/check_utilization`` (and its self-test in
+       tests/checks), the 1.1 run record
