@@ -340,8 +340,10 @@ A symbol that passes takes the loop update of 1.0.
 A symbol that fails takes the acquisition step, whose result replaces the
 loop update's.
 Every burst therefore starts from its parity's stored loop state, and a
-subscriber whose carrier has run on since its last burst keeps the tracking
-update.
+subscriber whose stored state the test confirms keeps the tracking update.
+One symbol's estimate confirms a state only within about 0.016 turn, so a
+subscriber whose carrier has moved further since its last burst is acquired
+again (``model.rst``, Performance).
 Symbol K and later always take the loop update.
 A monitor-mode symbol takes neither, and a channel that changes from monitor
 to H-CPM is judged at symbol 0 of its slot like any other.
