@@ -20,6 +20,7 @@
     "rtl/trellis.v",
     "rtl/tracker.v",
     "rtl/loop_update.v",
+    "rtl/acquisition.v",
     "rtl/dqpsk_detector.v",
     "rtl/traceback.v",
     "rtl/detector.v",

@@ -318,16 +318,20 @@ module detector #(
     wire [6:0] offset3     = (channel3 >= 7'd48) ? (channel3 - 7'd48) : channel3;
     wire [8:0] srv_base3   = {offset3[5:0], 3'b000} + {2'b00, offset3, 1'b0};
 
-    // loop update and differential detector share one multiplier
+    // loop update, acquisition and differential detector share one multiplier
     wire signed [10:0] lu_op_a;
     wire signed [9:0]  lu_op_b;
+    wire signed [10:0] acq_op_a;
+    wire signed [9:0]  acq_op_b;
     wire signed [10:0] dd_op_a;
     wire signed [9:0]  dd_op_b;
     reg  signed [20:0] shared_product;
     wire [31:0]        loop_next3;
+    wire [31:0]        acq_next3;
+    wire               acquiring3;
 
     always @(posedge clk) begin
-        shared_product <= (lu_op_a | dd_op_a) * (lu_op_b | dd_op_b);
+        shared_product <= (lu_op_a | acq_op_a | dd_op_a) * (lu_op_b | acq_op_b | dd_op_b);
     end
 
     loop_update u_loop_update (
@@ -344,6 +348,22 @@ module detector #(
         .op_b          (lu_op_b),
         .product       (shared_product),
         .loop_next     (loop_next3)
+    );
+
+    acquisition u_acquisition (
+        .clk         (clk),
+        .dp_rst_n    (dp_rst_n),
+        .scan_en     (scan_en),
+        .cycle       (cycle),
+        .active      (valid3 && !monitor3),
+        .symbol      (symbol3),
+        .samples     (samples3),
+        .loop_state  (loop3),
+        .op_a        (acq_op_a),
+        .op_b        (acq_op_b),
+        .product     (shared_product),
+        .acquiring   (acquiring3),
+        .acq_next    (acq_next3)
     );
 
     wire        dd_ctx_ren;
@@ -418,7 +438,8 @@ module detector #(
     // stage 3 context write: loop state half, or the monitor sample
     wire        st3_ctx_wen  = valid3 && (cycle == LOOP_WRITE);
     wire [8:0]  st3_ctx_addr = monitor3 ? ctx_base3 : (ctx_base3 + 9'd4);
-    wire [63:0] st3_ctx_din  = monitor3 ? dd_sample_word : {loop_next3, loop_next3};
+    wire [31:0] loop_word3   = acquiring3 ? acq_next3 : loop_next3;
+    wire [63:0] st3_ctx_din  = monitor3 ? dd_sample_word : {loop_word3, loop_word3};
     wire [63:0] st3_ctx_bm   = monitor3 ? {64{1'b1}} : (parity3 ? HIGH_HALF : LOW_HALF);
 
     // u_context requests, at most one per cycle by the slot schedule

@@ -1,6 +1,12 @@
 #!/usr/bin/env python3
 import math
+import os
 import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..', 'model'))
+
+import horsefly_model as model
 
 RING = 20
 DELAY = 19
@@ -267,13 +273,22 @@ def run_job(mem, job, words, trace_out=None):
         a0, a1, a2 = best >> 2, best & 3, res['dec'][best]
         p_star = p_old[4 * a1 + a2]
         e_a, e_b, e_t = loop_errors(u, p_star, a0, a1, a2)
-        new_loop = loop_next(loop, e_a, e_b, e_t)
+        acquiring = False
+        if model.ACQ_FIRST <= s < model.ACQ_SYMBOLS:
+            angles = model.sample_angles(u)
+            delta = model.antenna_difference(angles)
+            z_i, z_q = model.cube_phasor(angles, delta)
+            acquiring = not model.locked(delta, z_i, z_q)
+        if acquiring:
+            new_loop = model.acquire(loop, s, delta, z_i, z_q)
+        else:
+            new_loop = loop_next(loop, e_a, e_b, e_t)
         shift = 32 * q
         mem.ctx[base + 4] = (loop_word & ~(0xFFFFFFFF << shift)) | (pack_loop(*new_loop) << shift)
         latest = best | res['runner'] << 4 | res['dq'] << 8
         m2 = res['m2']
         rec.update(res)
-        rec.update(e_a=e_a, e_b=e_b, e_t=e_t, new_loop=new_loop, p_star=p_star)
+        rec.update(e_a=e_a, e_b=e_b, e_t=e_t, new_loop=new_loop, p_star=p_star, acquiring=acquiring)
     mw = (mw & ~((3 << (2 * r_t)) | (0xFFF << 40))) | (m2 << (2 * r_t)) | (latest << 40)
     mmem[maddr] = mw
 

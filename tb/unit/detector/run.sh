@@ -21,13 +21,14 @@ models="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
 srams="$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 tables="rtl/reference_gen.v rtl/sine_table.v"
 trellis="rtl/trellis.v rtl/correlator.v rtl/corr_lane.v rtl/acs.v $tables rtl/clock_gate.v"
-detector="rtl/detector.v rtl/tracker.v $trellis rtl/loop_update.v rtl/dqpsk_detector.v rtl/traceback.v rtl/sram_512x64.v"
+detector="rtl/detector.v rtl/tracker.v $trellis rtl/loop_update.v rtl/acquisition.v rtl/dqpsk_detector.v rtl/traceback.v rtl/sram_512x64.v"
 
 failures=0
 bad_runs=0
 
 # vectors from the Python reference
 python3 tb/unit/detector/gen_units.py --out "$out/units" || exit 1
+python3 tb/unit/detector/gen_acquisition.py --out "$out/units" || exit 1
 python3 tb/unit/detector/gen_detector.py --out "$out/vec" --rounds 52 --seed 1 || exit 1
 
 # compile NAME TOP FILES... ; run NAME VECTORS [PLUSARGS]
@@ -77,6 +78,11 @@ compile tb_tracker tb_tracker tb/unit/detector/tb_tracker.v rtl/tracker.v rtl/si
     && run tb_tracker "$out/units"
 compile tb_stage3 tb_stage3 tb/unit/detector/tb_stage3.v rtl/loop_update.v rtl/dqpsk_detector.v $tables \
     && run tb_stage3 "$out/units"
+for lanes in 3 4 5 6; do
+    slot=$(( (512 + lanes - 1) / lanes + 24 ))
+    compile tb_acquisition_$lanes tb_acquisition -Ptb_acquisition.SLOT_CYCLES=$slot tb/unit/detector/tb_acquisition.v \
+        rtl/acquisition.v rtl/loop_update.v $tables rtl/clock_gate.v $models && run tb_acquisition_$lanes "$out/units"
+done
 
 for lanes in 3 4 5 6; do
     compile tb_trellis_$lanes tb_trellis -Ptb_trellis.LANES=$lanes tb/unit/detector/tb_trellis.v $trellis $models \
@@ -88,8 +94,20 @@ for lanes in 3 4 5 6; do
         $detector $srams $models && run tb_detector_$lanes "$out/vec"
 done
 
-# negative checks: a wrong expected byte, and a forced schedule collision
-mkdir -p "$out/bad"
+# negative checks: a wrong expected byte, a wrong acquisition word, and a forced schedule collision
+mkdir -p "$out/bad" "$out/bad_units"
+python3 - "$out/units/acquisition.txt" "$out/bad_units/acquisition.txt" <<'PY' || exit 1
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+k = next(n for n, text in enumerate(lines) if text.split()[3] == '3')
+fields = lines[k].split()
+fields[4] = '%08x' % (int(fields[4], 16) ^ (1 << 6))
+lines[k] = ' '.join(fields)
+open(sys.argv[2], 'w').write('\n'.join(lines) + '\n')
+PY
+if [ -x "$out/tb_acquisition_6" ]; then
+    run_bad tb_acquisition_6 "$out/bad_units" "wrong acquisition word"
+fi
 cp "$out"/vec/* "$out/bad/"
 python3 - "$out/vec/jobs.hex" "$out/bad/jobs.hex" <<'PY' || exit 1
 import sys
