@@ -140,12 +140,14 @@ Runs
      - checks
      - rules
    * - workload
-     - case workload, spaced, sb_ready always high, then three untagged
-       instants back-to-back
+     - case workload (72 rounds, a new subscriber on each parity in every
+       slot), spaced, sb_ready always high, then three untagged instants
+       back-to-back
      - the stream exactly, STATUS = 0x0080, IRQ_STATUS, FRAME_ERRORS,
        RX_DROPPED and OVERFLOW_ROUNDS 0, ROUND_COUNT at least the rounds
        received, capacity of 96 channels or more from SYMBOL_CYCLES
-     - Board port input, Restart, Schedule and throughput
+     - Board port input, Restart, Schedule and throughput, Carrier phase
+       acquisition
    * - backtoback
      - case workload, back-to-back at the nominal instant period
      - the stream exactly, the same registers as workload
@@ -155,10 +157,12 @@ Runs
      - the stream exactly, including the soft magnitudes
      - Traceback and soft bits, Loop update
    * - slots
-     - case slots, spaced, sb_ready low on one cycle in four
-     - the stream exactly across mode changes at slot boundaries, with mixed
-       H-CPM and monitor channels
-     - Modes, Differential detector, Instants, symbols and rounds
+     - case slots (84 rounds, subscribers continuing on both parities),
+       spaced, sb_ready low on one cycle in four
+     - the stream exactly across mode changes at slot boundaries (monitor to
+       H-CPM among them), with mixed H-CPM and monitor channels
+     - Modes, Differential detector, Instants, symbols and rounds, Carrier
+       phase acquisition
    * - framing
      - three bytes during a port soft reset, then case framing (cut
        instant, bytes after the 576th, a misaligned tag), sb_ready random
@@ -313,13 +317,11 @@ Its soft bits are not checked.
 Run time
 --------
 
-The eleven runs before bist_fault took about 32 s one after the other on the
-RTL (Verilator 5.046, one thread, LANES = 4, a shared machine), under the
-40 s that the sign-off tool advises.
-With bist_fault (5.6 ms simulated, 2.2 s wall in that check) the sign-off
-bench check reported 42 s for the twelve runs side by side (working tree
-of commit 903bafa), and 39.3 s in the CI run of that commit; side by side
-they add up to more than one after the other.
+The twelve runs take about 29 s one after the other on the RTL of
+revision 1.1 (Verilator 5.046, one thread, LANES = 4, a shared machine),
+under the 40 s that the sign-off tool advises.
+The sign-off bench check runs them four at a time with ``-j 4`` and took
+20 to 24 s on the working tree of commit 5f0111d.
 
 .. list-table::
    :header-rows: 1
@@ -328,41 +330,41 @@ they add up to more than one after the other.
      - simulated
      - wall
    * - workload
-     - 7.1 ms
-     - 3.8 s
+     - 12.4 ms
+     - 3.7 s
    * - backtoback
-     - 5.6 ms
-     - 2.4 s
+     - 12.3 ms
+     - 3.6 s
    * - noisy
      - 6.9 ms
-     - 3.0 s
+     - 2.3 s
    * - slots
-     - 11.9 ms
-     - 5.4 s
+     - 14.3 ms
+     - 4.6 s
    * - framing
      - 7.0 ms
-     - 3.8 s
+     - 2.3 s
    * - spi
      - 0.5 ms
-     - 0.3 s
+     - 0.2 s
    * - dp_reset
      - 6.8 ms
-     - 3.1 s
+     - 2.0 s
    * - port_reset
      - 6.8 ms
-     - 2.6 s
+     - 2.3 s
    * - bist
      - 5.6 ms
-     - 2.3 s
+     - 1.8 s
    * - bist_fault
      - 5.6 ms
-     - 2.2 s
+     - 1.6 s
    * - overflow
      - 14.4 ms
-     - 4.8 s
+     - 4.4 s
    * - chip_reset
      - 0.66 ms
-     - 0.5 s
+     - 0.2 s
 
 Lanes
 -----
@@ -402,8 +404,15 @@ Checks beside the testbench
    * - ``tb/unit/detector/run.sh``
      - every detector module and the whole detector at LANES 3 to 6
        against a Python reference of the arithmetic, with the memory
-       contents compared after 52 rounds
-     - a wrong expected byte, a forced second context access
+       contents compared after 52 rounds, and the acquisition against the
+       model (see Acquisition unit bench)
+     - a wrong expected byte, a wrong acquisition word, a forced second
+       context access
+   * - ``tb/unit/detector/mutants.sh``
+     - twelve mutants of ``rtl/acquisition.v``, each through the
+       acquisition unit bench and one top-level run (see Acquisition
+       mutants)
+     - a comment edit taken as a mutant
    * - ``tb/unit/front/run.sh``
      - prefilter window contents and the scheduler's job stream under
        tracker reads, cut instants, restarts and full load
@@ -441,16 +450,19 @@ the gate simulation of the eleven runs passes again, and the scan shift
 simulation finds chains of 701 (five), 702, 993 and 58 flops, 5,258 in all.
 
 The sign-off tool's own mutant check runs the twelve runs on mutated RTL.
-In the CI run of commit 903bafa it catches 27 of the 30 mutants drawn over
-all modules (the bar is 26 of 30, 85%) and all 20 in control logic (the bar
-is 14, 70%); two of each draw were proved equivalent and redrawn, and
-control mutant 107 was set aside by the tool's rule (it changes only a RAM's
-idle pins, unused reads or order of words, or scan mode) and redrawn.
-The bist_fault run catches mutant 24, the BIST compare of
-u_collar_survivor0 stuck at no mismatch (BIST passes with the fault
-planted), and control mutant 108, ``second`` stuck at 1 in u_mbist_ctrl's read
-term, with which BIST never reads (the fail status stays clear).
-Before that run both survived, since the kit's model returns no wrong data.
+On the RTL of revision 1.1 (commit 5f0111d, sign-off run of the coverage and
+mutant checks) it catches 28 of the 30 mutants drawn over all modules (the
+bar is 26 of 30, 85%) and all 20 in control logic (the bar is 14, 70%); two
+mutants of the first draw and one of the control draw were proved
+equivalent and redrawn, and control mutant 108 was set aside by the tool's
+rule (it changes only a RAM's idle pins, unused reads or order of words, or
+scan mode) and redrawn.
+The draw follows each expression's text, so the acquisition moved the
+numbers of 1.0's draw; four of the drawn mutants lie in the acquisition and
+all are caught.
+The bist_fault run catches the BIST compare of u_collar_survivor0 stuck at
+no mismatch and ``second`` stuck at 1 in u_mbist_ctrl's read term, which
+both survived before that run, since the kit's model returns no wrong data.
 The survivors change no output that a run of this bench can reach:
 
 .. list-table::
@@ -459,27 +471,197 @@ The survivors change no output that a run of this bench can reach:
    * - mutant
      - change
      - why no run catches it
-   * - 18
+   * - 19
      - the monitor channel's soft byte also loaded outside its cycle
      - the byte is read only by the survivor write at cycle 149, and the
        sums it comes from are final from cycle 19 on
-   * - 21
+   * - 22
      - BIST drain step counter counts 0, 5, 2, 7, 4
      - both counts reach 4 on the fourth step, and the counter returns to
        0 on leaving the drain
-   * - 30
-     - context memory read enable stuck high
-     - every reader takes its word exactly two cycles after its own read,
-       and the extra reads in between reach no register
+
+In 1.0's draw the same two changes were mutants 18 and 21, and a third
+survivor, the context memory's read enable stuck high, is no longer drawn.
 
 Control mutant 101, the scheduler's mature1 stuck at 0, is caught by the
 overflow run, which it fails with sb_slot set in round 83.
 Mutant 13, a lost reset on bit 14 of the frame-error count's synchronizer,
 is caught by the chip_reset run, in which the pin resets every flop in test
 mode with core_clk stopped.
-All runs together cover 99.4% of the RTL's lines and 98.0% of its branches
-(sign-off coverage check, CI run of commit 903bafa; 97.9% of the branches
-with the eleven runs before bist_fault); it runs in CI.
+All runs together cover 99.5% of the RTL's lines and 98.2% of its branches
+(sign-off coverage check on commit 5f0111d, with no uncovered line in the
+acquisition); it runs in CI.
+
+Acquisition unit bench
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/detector/tb_acquisition.v`` runs acquisition beside loop_update.
+The two share one multiplier as in the detector, and the bench forms the
+written loop word with the detector's select (acq_next while acquiring is
+set, else loop_next).
+A vector is one channel-symbol: the eight samples u, the loop state before
+the symbol, s, the monitor flag, and the best state, decision and phase
+index that loop_update needs.
+It is applied from cycle 0 of a slot, and at the loop-state write cycle
+(SLOT_CYCLES - 4) the bench compares acquiring with the model's lock test,
+acq_next with the model's acquisition step for every H-CPM symbol of
+s = 0 to 11, and the written loop word with the model for every H-CPM
+symbol.
+It also fails when loop_update and acquisition drive the multiplier in the
+same cycle.
+``run.sh`` runs it at LANES 3 to 6 (SLOT_CYCLES 195, 152, 127 and 110), and
+acq_next is loaded in cycle 88 at each.
+
+``tb/unit/detector/gen_acquisition.py`` writes 1,483 vectors from the model's
+own functions, 1,098 of them symbols that run the lock test and 822 that
+acquire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - vectors
+     - count
+     - content
+   * - traced
+     - 321
+     - symbols of model runs of cases slots and noisy, up to six for each
+       symbol number and lock result, with monitor symbols and symbols
+       past 13
+   * - random
+     - 700
+     - full-range samples, in every third vector about half of the
+       components at -512 or 511, s = 0 to 13, 14, 21, 31 and 47, every
+       ninth a monitor symbol, every seventh loop word with freq at a limit
+       and mu at or next to one
+   * - corner
+     - 462
+     - 33 sample sets, each at s = 0 to 13 with random loop words
+
+Thirteen corner sets put -512, 0 or 511 in every component.
+The other twenty are built from chosen sample angles, which a search on the
+model places at the lock limits:
+
+* delta = 16 and -16 (locked), 17 and -17 (not locked) and 0, two sets
+  each, with the cube phasor well inside the cone
+* ``16 * |z_Q| - 5 * z_I`` = -1 and 0 (locked) and +1 (not locked), for
+  each sign of z_Q, with ``|delta| <= 16``
+* cube phasors of 1,270 along each of the four axes, which take PRIOR[s] +
+  z_I and z_Q to their extremes
+
+The generator stops when a set lands on the wrong side of the lock test.
+
+Acquisition mutants
+~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/detector/mutants.sh`` plants one textual change at a time in a
+copy of the RTL under ``$MUTANT_BUILD`` (default ``/var/cache/hf_mut``) and
+runs the acquisition unit bench at LANES = 4 and one top-level run on the
+copy.
+The top-level run is built and started with the sign-off's own commands
+(the ``.cmd`` files of a bench check), pointed at the copy.
+The script first runs that bench check on the unchanged tree, and then
+both benches on an unchanged copy, which must pass.
+A mutant is caught when a run ends without its pass line, exits non-zero or
+runs past 120 s.
+The script fails when a mutant survives either bench, when the text of a
+change does not occur exactly once in ``rtl/acquisition.v``, when a mutant
+does not build, and when a tool is missing.
+Names on its command line select a subset.
+With four threads the script takes about 6.5 minutes, of which the bench
+check and the unchanged copy take one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - line
+     - unit bench errors
+     - top-level run
+     - top-level errors
+   * - align_gear
+     - ALIGN[3] 2 made 1
+     - 33
+     - 140
+     - workload
+     - 183
+   * - prior_gear
+     - PRIOR[6] 798 made 790 (bit 3)
+     - 36
+     - 36
+     - workload
+     - 40
+   * - lock_align
+     - ``delta <= LOCK_ALIGN`` made ``<``
+     - 421
+     - 56
+     - slots
+     - 7
+   * - lock_cone
+     - 5 z_I of the cone test made 4 z_I
+     - 21
+     - 146
+     - workload
+     - 133
+   * - lock_z_i
+     - z_I > 0 dropped from the lock test
+     - 422
+     - 140
+     - workload
+     - 2,054
+   * - spread_round
+     - rounding 2 of the spread made 0
+     - 317
+     - 328
+     - workload
+     - 268
+   * - spread_sign
+     - D_i - D_0 negated in the spread
+     - 310
+     - 1,830
+     - workload
+     - 703
+   * - cube_offset
+     - offset of the cube of sample 3, 133 made 129 (bit 2)
+     - 92
+     - 884
+     - workload
+     - 553
+   * - cube_weight
+     - weight of the third term 2 made 1
+     - 102
+     - 2,161
+     - workload
+     - 2,874
+   * - cube_exponent
+     - exponent of sample 1 in the third term -1 made +1
+     - 362
+     - 2,291
+     - workload
+     - 4,336
+   * - start_mu
+     - mu = 32 at s = 0 not applied
+     - 480
+     - 146
+     - workload
+     - 204
+   * - start_freq
+     - freq = 0 at s = 0 not applied
+     - 481
+     - 142
+     - workload
+     - 225
+
+Unit bench errors are failed compares over the 1,483 vectors, and top-level
+errors are soft bits.
+The workload run passes with lock_align.
+Four of its symbols have delta = 16 with the rest of the lock test passed,
+but the model with the same change gives the case's expect.hex unchanged, so
+no soft bit of workload can show it.
+The slots run catches it in four soft-bit bytes, the same four that the
+changed model gives.
+With a comment edit added as a thirteenth mutant, the script reported it as
+surviving both benches and failed.
 
 Electromigration and utilization checks
 ---------------------------------------
