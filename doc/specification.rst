@@ -897,3 +897,18 @@ The flow's synthesis of that RTL has 41,039 cells, of which 8,909 are
 buffers, so 32,130 without buffers.
 Any later RTL change needs a reason from a report, a review or a failing
 test, and is listed here with that reason.
+
+Revision 1.1 adds the carrier phase acquisition, and its RTL is frozen at
+commit 5f0111d.
+The flow's synthesis of that RTL has 46,558 cells, of which 10,191 are
+buffers, so 36,367 without buffers, 4,237 more than 1.0 and above the
+1,500 to 3,000 that the plan allowed.
+The two CORDIC units with their load path take about 1,850 of them, the
+cube terms about 560, the antenna difference about 220 and the step and its
+register about 530 (a generic synthesis of the unit alone).
+One unit stepping twice per cycle had about the same cell count, but its
+two 22-bit adders in series became the detector's worst path, with 0.92 ns
+of slack at the slow corner before layout against 2.16 ns, so the two
+units were kept.
+LANES stays 4, because the sizing rule applied once, at 1.0's first
+synthesis.
