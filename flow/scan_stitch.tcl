@@ -82,12 +82,39 @@ for {set chain 0} {$chain < 6} {incr chain} {
 dict set chains 6 [serpentine [dict get $flops port_clk] 0]
 dict set chains 7 [serpentine [dict get $flops spi_sck] 0]
 
+# a synchronizer's first stage joins the chain of its second stage, which
+# the split by height can put in another chain. Synthesis names the second
+# stage after the cell's output q where it keeps that wire.
+set second_chain {}
+dict for {chain members} $chains {
+    foreach inst $members {
+        if {[regexp {^(.*)\.(?:stage2|q)(\$.*)?$} [$inst getName] -> prefix]} {
+            dict set second_chain $prefix $chain
+        }
+    }
+}
+set moved {}
+dict for {chain members} $chains {
+    foreach inst $members {
+        if {[regexp {^(.*)\.stage1(\$.*)?$} [$inst getName] -> prefix] && [dict exists $second_chain $prefix]
+            && [dict get $second_chain $prefix] != $chain} {
+            lappend moved [list $inst $chain [dict get $second_chain $prefix]]
+        }
+    }
+}
+foreach move $moved {
+    lassign $move inst from to
+    dict set chains $from [lsearch -all -inline -not -exact [dict get $chains $from] $inst]
+    dict lappend chains $to $inst
+    puts "scan: [$inst getName] moved from chain $from to chain $to, beside its second stage"
+}
+
 # a synchronizer's first stage goes just ahead of its second stage, so that
 # it feeds nothing but that stage and never ends a chain
 dict for {chain members} $chains {
     set second_stage {}
     foreach inst $members {
-        if {[regexp {^(.*)\.stage2(\$.*)?$} [$inst getName] -> prefix]} {
+        if {[regexp {^(.*)\.(?:stage2|q)(\$.*)?$} [$inst getName] -> prefix]} {
             dict set second_stage $prefix $inst
         }
     }
@@ -102,7 +129,7 @@ dict for {chain members} $chains {
     }
     set members {}
     foreach inst $ordered {
-        if {[regexp {^(.*)\.stage2(\$.*)?$} [$inst getName] -> prefix] && [dict exists $first_stage $prefix]} {
+        if {[regexp {^(.*)\.(?:stage2|q)(\$.*)?$} [$inst getName] -> prefix] && [dict exists $first_stage $prefix]} {
             lappend members [dict get $first_stage $prefix]
         }
         lappend members $inst

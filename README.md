@@ -122,12 +122,15 @@ Known weaknesses (`doc/integration.rst`, Known weaknesses):
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`, the commit that completes its record in
+Release 1.0 is commit 0f7b770, the commit that completes its record in
 `runs/release_1_0.rst` (first added in ce7c2f1).
+The repository holds no tag `v1.0`: the tag was set on 0f7b770 in the
+checkout of the release run, but tags are not part of the landed history,
+and a fresh clone of main shows none.
 Its database was built by `make signoff RECORD=1` from a fresh clone of
 commit d532a26 with an empty `build/` (the closure run), and signed off with
 `make signoff RELEASE=1` in the same checkout at commit f8ef1c9; from
-d532a26 to v1.0 only `README.md`, `runs/` and `doc/` changed.
+d532a26 to 0f7b770 only `README.md`, `runs/` and `doc/` changed.
 The sign-off refuses `--record` with `--release` in one run ("CI and releases
 compare figures with the record; write it in a run of your own"), so the
 release is those two runs of one checkout, the record first.
@@ -154,7 +157,7 @@ lvs stands); the flow's own `make lvs`, which fails as installed; faults and
 levels had nothing to judge. The known weaknesses are those listed in
 Status above.
 
-To rebuild release 1.0: clone the repository at `v1.0`, make `build/` an
+To rebuild release 1.0: clone the repository at commit 0f7b770, make `build/` an
 empty folder (or a link to one), and run `make signoff RECORD=1`, then
 `make signoff RELEASE=1` (about 2 h 10 min for the build and 25 minutes for
 each sign-off run on 15 cores).
