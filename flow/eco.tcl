@@ -193,8 +193,85 @@ step clock_fanout {
     puts "eco: $split clock nets split"
 }
 
+# register clock pins far from their tree buffer
+# The tree builder hung a few registers on a buffer 370 um away (run 09: word_a[48] of the
+# tracker, 193 ps of clock slew at typical against 150). Each such pin gets a buffer of the
+# tree's size beside it.
+step clock_leaves {
+    set dbu [$block getDbUnitsPerMicron]
+    set far 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        lassign [$driver getAvgXY] -> x0 y0
+        set master [[[$driver getInst] getMaster] getName]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "CLK"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getType] ne "CORE" || ![string match "sg13g2_*df*" [[$inst getMaster] getName]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] -> x y
+            if {abs($x - $x0) + abs($y - $y0) > 200 * $dbu} {
+                insert_buffer -buffer_cell $master -load_pins [get_pins [$iterm getName]] \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 4}]] \
+                    -buffer_name eco_clkleaf -net_name eco_clkleaf_net
+                puts "eco: [$iterm getName] was [expr {(abs($x - $x0) + abs($y - $y0)) / $dbu}] um from [[$driver getInst] getName]"
+                incr far
+            }
+        }
+    }
+    puts "eco: $far clock pins given a buffer beside them"
+}
+
 step repair_design {
     repair_design -slew_margin 10 -cap_margin 10
+}
+
+# weak buffers of the asynchronous reset tree
+# In the test modes rst_n drives every register's reset through the bypass, bounded by one
+# core_clk period, and run 09 missed recovery there by 0.23 ns behind three sg13g2_buf_1 with
+# 1.4 to 1.8 ns output slew. The functional SDC times only the synchronized reset, which
+# meets the period, so the resizer leaves them. Every buffer of the tree, found back from the
+# reset pins, is made sg13g2_buf_8.
+step reset_tree {
+    set tree {}
+    set frontier {}
+    foreach inst [$block getInsts] {
+        set reset [$inst findITerm RESET_B]
+        if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+            continue
+        }
+        dict set frontier [[$reset getNet] getName] 1
+    }
+    set upsized 0
+    while {[dict size $frontier] > 0} {
+        set next {}
+        foreach name [dict keys $frontier] {
+            set net [$block findNet $name]
+            set output [$net getFirstOutput]
+            if {$output eq "NULL"} {
+                continue
+            }
+            set driver [$output getInst]
+            set master [[$driver getMaster] getName]
+            if {![string match "sg13g2_buf_*" $master] || [dict exists $tree [$driver getName]]} {
+                continue
+            }
+            dict set tree [$driver getName] 1
+            if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+                replace_cell [$driver getName] sg13g2_buf_8
+                incr upsized
+            }
+            dict set next [[[$driver findITerm A] getNet] getName] 1
+        }
+        set frontier $next
+    }
+    puts "eco: [dict size $tree] buffers in the reset tree, $upsized made sg13g2_buf_8"
 }
 
 # nets still over a limit
