@@ -49,11 +49,12 @@ for inst in block.getInsts():
               or box.xMax() > core.xMax() or box.yMax() > core.yMax()):
             misses.append('%s (%s) lies outside the core' % (inst.getName(), master.getName()))
 
-# the outline
+# the outline; the rows snap the core to the site grid, so it may fall short by one row
 die = block.getDieArea()
-for name, box, want in (('die', die, args.die), ('core', core, args.core)):
+row_height = max((row.getSite().getHeight() for row in block.getRows()), default=0) / dbu
+for name, box, want, slack in (('die', die, args.die, 0.01), ('core', core, args.core, row_height + 0.01)):
     size = (box.dx() / dbu, box.dy() / dbu)
-    if abs(size[0] - want[0]) > 0.01 or abs(size[1] - want[1]) > 0.01:
+    if abs(size[0] - want[0]) > slack or abs(size[1] - want[1]) > slack:
         misses.append('%s is %.2f x %.2f um, the outline is %.2f x %.2f um' % (name, size[0], size[1], want[0], want[1]))
 
 square = float(dbu * dbu)

@@ -97,6 +97,10 @@ expect 1 utilization_ceiling scripts/check_utilization $out/floor.odb --die 1200
 holds utilization_ceiling "46.45% is above the ceiling of 46.0%"
 expect 0 utilization_outline scripts/check_utilization $out/floor.odb --die 1200 400 --core 960 113.4
 holds utilization_outline "check_utilization: passed, 46.45% of the core"
+# the core may fall short of the outline by one row (3.78 um), not more
+expect 0 utilization_row scripts/check_utilization $out/floor.odb --die 1200 400 --core 960 117.1
+expect 1 utilization_two_rows scripts/check_utilization $out/floor.odb --die 1200 400 --core 960 117.3
+holds utilization_two_rows "core is 960.00 x 113.40 um, the outline is 960.00 x 117.30 um"
 
 # a small pad ring with bond pads, fillers and a diode, its netlist written
 # by the script of make views
