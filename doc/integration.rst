@@ -8,6 +8,56 @@ synthesis, floorplan, power grid, scan insertion and placement.
 Pins and timing at the pins are specified in ``interface.rst``, the
 floorplan regions and the modes in ``specification.rst``.
 
+Revision 1.1
+------------
+
+Revision 1.1 adds acquisition of the carrier phase at the start of every
+H-CPM burst (``specification.rst``, Carrier phase acquisition).
+For chip integration nothing changes at the pins: the outline, the pads and
+their order, the bonding table, the port budgets, the clocks, the modes and
+the supplies are those of 1.0, so 1.1 is pin- and package-compatible with it.
+What changes is inside the core and in the figures below, all of the final
+database of run 10 against release 1.0 (``runs/run10.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - revision 1.1
+   * - cells without buffers, at synthesis
+     - 32,130
+     - 36,367
+   * - cells and macros over the core
+     - 52.38%
+     - 54.56%
+   * - setup slack, slow_1p08V_125C, worst of the four modes
+     - +0.206 ns
+     - +0.263 ns
+   * - hold slack, fast_1p32V_m40C, worst of the four modes
+     - +0.094 ns
+     - +0.101 ns
+   * - power, workload, typ_1p20V_25C
+     - 41.77 mW
+     - 44.23 mW
+   * - static IR drop, VDD and VSS
+     - 0.31% and 0.22%
+     - 0.38% and 0.25%
+   * - registers, and the longest scan chain
+     - 5,258, 993 (chain 6)
+     - 5,664, 993 (chain 6)
+   * - bit errors of new subscribers, uniform carrier phases, 20 dB
+       (``model.rst``, Acquisition study)
+     - 0.1178
+     - 0.0032
+   * - bit errors of continuing subscribers, 80-symbol slots, 20 dB
+     - 0.1099
+     - 0.0041
+
+The bonding table regenerated from the 1.1 database by ``make
+bonding-table`` equals 1.0's committed table, with no difference in the
+run's checkout.
+
 Die and core
 ------------
 
@@ -702,8 +752,9 @@ AND gate with scan_en, so scan_out rests low outside shift and needs no
 timing in the other modes.
 The tie cells that held scan_out low in the RTL are removed.
 
-On the final netlist (run 08 after two ECO rounds) ``tests/scan/run.sh``
-shifts through all eight chains, 5,258 flops in all:
+On the final netlist of revision 1.1 (run 10 after two ECO rounds)
+``tests/scan/run.sh`` shifts through all eight chains, 5,665 flops in all
+(1.0: 701 or 702 flops on each core_clk chain, 5,258 in all):
 
 .. list-table::
    :header-rows: 1
@@ -712,18 +763,18 @@ shifts through all eight chains, 5,258 flops in all:
      - clock
      - pads
      - flops
-   * - 0 to 3
+   * - 0
      - core_clk
      - east
-     - 701 each
-   * - 4
+     - 768
+   * - 1 to 3
+     - core_clk
+     - east
+     - 769 each
+   * - 4 and 5
      - core_clk
      - west
-     - 701
-   * - 5
-     - core_clk
-     - west
-     - 702
+     - 769 each
    * - 6
      - port_clk
      - west
@@ -765,11 +816,12 @@ scan_out is low whenever scan_en is 0.
 The longest chain sets the shift length, 993 cycles per pattern, with the
 unload of each pattern overlapped with the load of the next.
 At 25 MHz a pattern takes 39.7 us of shift, plus its capture cycle.
-Eight balanced chains would hold 658 flops each and need 34% fewer cycles
-(26.3 us per pattern), but they would cross clock domains, which the
-specification's chains avoid.
-Within the domains, five core_clk chains of 842 flops and two port_clk
-chains of 497 would need 15% fewer cycles.
+In revision 1.1 the six core_clk chains hold 768 and 769 flops (5,665 flops
+in all), so eight balanced chains would hold 708 flops each and need 29%
+fewer cycles (28.3 us per pattern), but they would cross clock domains,
+which the specification's chains avoid.
+Within the domains, five core_clk chains of 923 flops and two port_clk
+chains of 497 would need 7% fewer cycles.
 
 Clock tree
 ----------
@@ -1343,26 +1395,38 @@ This revision has the following known weaknesses:
    * - weakness
      - figures
      - source
-   * - carrier acquisition
-     - The carrier loop pulls in only from within about 0.08 turn of a
-       multiple of 1/3 turn, with both antennas near the same multiple.
-       With the carrier phase of each antenna drawn uniformly, about 20% of
-       the bits are wrong even at 40 dB.
-       The detector has no acquisition of the carrier phase at the start of
-       a burst.
+   * - carrier acquisition targets
+     - New subscribers with uniform carrier phases lose 0.36% of their bits
+       at 40 dB and 0.32% at 20 dB (target 0.1%), and 1.2% of their bursts
+       lose more than 10% (target 0.5%), because 1.1% of the bursts are still
+       more than 0.08 turn off at the hand-over symbol and then lock 1/6
+       turn off. Even a stored coherent sum of the same cube terms would
+       leave 0.26% of the bursts that far off within twelve symbols.
+     - ``model.rst``, Acquisition study
+   * - aligned and locked starts
+     - A stored state within 0.04 turn of the carrier is not confirmed by
+       one symbol's cube phasor, so such bursts are acquired again. With
+       20-symbol slots, subscribers continuing after a locked burst lose
+       0.69% of their bits against 1.0's 0.13%, and the aligned starts of
+       case framing 1% against 0.05%. With 80-symbol slots 1.1 is far
+       better (0.37% against 9.1%).
      - ``model.rst``, Performance
+   * - cells
+     - The acquisition added 4,237 cells without buffers, above the 1,500
+       to 3,000 that the plan allowed.
+     - ``specification.rst``, RTL freeze
    * - scan chain imbalance
-     - Chain 6 holds 993 flops against 658 for eight balanced chains, so
-       every pattern shifts 335 cycles (13.4 us at 25 MHz) more than it
-       would need, 51% over the balanced length.
+     - Chain 6 holds 993 flops against 708 for eight balanced chains
+       (5,665 flops in 1.1), so every pattern shifts 285 cycles (11.4 us at
+       25 MHz) more than it would need, 40% over the balanced length. It
+       stays for the next revision.
      - ``tests/scan/run.sh`` on the final netlist, Scan above
    * - bench time
-     - The twelve bench runs take 33 to 48 s together in the sign-off bench
-       check (33.0 s in the closure run and 34.3 s in the release 1.0 run,
-       35.9 s in the CI run of commit a8bf1a2, 48 s in the first rebuild's
-       sign-off run on a shared machine), around the 40 s that the sign-off
-       tool advises, which slows its gate simulation and mutant checks.
-     - ``report.json``, bench
+     - The twelve bench runs took 47 s together in run 10's sign-off run
+       on a busy machine, against 19 s with the bench check alone and
+       32.7 s in run 09, around the 40 s that the sign-off tool advises,
+       which slows its gate simulation and mutant checks.
+     - ``runs/run10.rst``
    * - hand-off views
      - The Liberty models write the supply pins as plain inputs, and the
        LVS netlist of ``make views`` has not been read by an LVS tool here;

@@ -794,6 +794,17 @@ cells against 40% in the middle band.
 Routed and after its ECO rounds, run 08 on this outline holds 52.38% of the
 core in cells and macros.
 
+Revision 1.1 keeps this outline, fixed from 52% at 1.0's RTL freeze, and its
+utilization is measured on it rather than set: the final database of run 10
+holds 54.56% of the core, 2.56 points above the 52% that fixed
+the outline.
+``scripts/check_utilization`` holds the outline (the die exactly, the core
+within one row of 2.50 x 1.368 mm, since the rows snap it to
+2,499.84 x 1,364.58 um) and a ceiling of 60%.
+The ceiling is the placement density that the flow targets (PLACE_DENSITY
+0.60), because above it the global placer has no room left to spread the
+cells to that density, and the channels that routing needs close up.
+
 .. list-table::
    :header-rows: 1
 

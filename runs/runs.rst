@@ -161,6 +161,40 @@ Area is the flow's design area (cells and macros) and its share of the core.
      - 0 router, drc and lvs pass
      - 726,720 cells (52.38% with macros)
 
+   * - 09 (revision 1.1)
+     - 5f0111d
+     - 4
+     - global route
+     - -0.07 (global route)
+     - -0.15
+     - +0.05
+     - 0
+     - not routed
+     - 1,851,488 (54.1%)
+
+   * - 09, two ECO rounds
+     - 5f0111d
+     - 4
+     - sealed GDS of variant eco2, whole sign-off run: recovery from rst_n in the test modes and one clock pin's slew fail
+     - +0.363 (sign-off, func); -0.231 recovery (shift, capture)
+     - 0.000 (func)
+     - +0.100
+     - 0
+     - 0 router, drc and lvs pass
+     - 795,286 cells (54.39% with macros)
+
+   * - 10 (revision 1.1)
+     - b1c277d, then 38c816b for the ECO rounds (RTL 5f0111d)
+     - 4
+     - clean checkout to the sealed GDS of variant eco2, whole sign-off run with record: SIGNOFF PASS
+     - +0.263 (sign-off)
+     - 0.000
+     - +0.101
+     - 0
+     - 0 router, drc and lvs pass
+     - 801,081 cells (54.56% with macros)
+
 Records: ``run01.rst``, ``run02.rst``, ``run03.rst``, ``run05.rst``,
-``run06.rst``, ``run07.rst``, ``run08.rst``, ``closure.rst``, ``release_1_0.rst``.
+``run06.rst``, ``run07.rst``, ``run08.rst``, ``closure.rst``, ``release_1_0.rst``,
+``run09.rst``, ``run10.rst``.
 Run 04 built clock trees on run 03 and is described in ``run05.rst``.

@@ -3,16 +3,16 @@ horsefly_rx,bench_channel_capacity,126
 horsefly_rx,bench_channel_symbol_cycles,152
 horsefly_rx,bench_power_from_ns,3.36083e+06
 horsefly_rx,bench_power_to_ns,4.02746e+06
-horsefly_rx,cell_area_um2,726720
+horsefly_rx,cell_area_um2,801081
 horsefly_rx,core_area_um2,3.41123e+06
 horsefly_rx,die_area_um2,6.72336e+06
-horsefly_rx,excepted_endpoints,7804
+horsefly_rx,excepted_endpoints,7940
 horsefly_rx,exceptions,22
-horsefly_rx,hold_slack_ns,0.093555
+horsefly_rx,hold_slack_ns,0.100777
 horsefly_rx,max_delays_ns,8.68
 horsefly_rx,period_ns,8.68
-horsefly_rx,power_mw,41.7682
-horsefly_rx,setup_slack_ns,0.205743
-horsefly_rx,synth_cells,41011
-horsefly_rx,timed_endpoints,51244
-horsefly_rx,wire_length_um,2.784e+06
+horsefly_rx,power_mw,44.2288
+horsefly_rx,setup_slack_ns,0.263012
+horsefly_rx,synth_cells,46530
+horsefly_rx,timed_endpoints,54582
+horsefly_rx,wire_length_um,2.96619e+06

@@ -7,59 +7,99 @@ board port, demodulates the inbound H-CPM bursts of every channel with a
 index per state, two tracebacks), detects neighbour sites' H-DQPSK on
 channels in monitor mode, and returns two 4-bit soft bits per channel and
 symbol.
-It runs at 115.2 MHz, with about 32,100 standard cells (not counting
-buffers) and eight SRAM macros,
+It runs at 115.2 MHz, with about 36,400 standard cells (not counting
+buffers; 32,100 in release 1.0) and eight SRAM macros,
 flat inside a 64-pad ring, built with OpenROAD-flow-scripts and the Tcl hooks
 in `flow/`.
 
-![The final database (run 08 after two ECO rounds, rebuilt at d532a26): the window strip in the middle, its crossings on TopMetal1](runs/pictures/closure_d532a26.png)
+![The final database of revision 1.1 (run 10 after two ECO rounds, clean checkout of b1c277d with the ECO script of 38c816b)](runs/pictures/run10_eco2.png)
 
-The design is **signed off and released as 1.0** (below, Release 1.0): a
-whole recorded `signoff run` of the final database ends in SIGNOFF PASS at
-horsefly_rx (29 checks pass; frozen, rebuilt, levels, faults and record have
-nothing to judge), a `--release` run of the same database ends in SIGNOFF
-PASS with its record check passing, and all eight own checks of
-`make signoff` pass in both.
-The recorded run, the closure run, is `make signoff RECORD=1` from a fresh clone of
-commit d532a26 with an empty `build/`: it rebuilt the final database from
-the RTL in 2 h 8 min, repeating run 08's routing and both ECO rounds exactly,
-and signed it off in 27 minutes, with a record equal to `runs/signoff.csv`
-(`runs/closure.rst`).
-The RTL is frozen at commit 86bc4a6, and the outline is fixed from 52%
-utilization: core 2.50 x 1.368 mm, die 3.22 x 2.088 mm
-(die_area_um2 = 6,723,360).
-The final database is run 08 after the two ECO rounds of `make signoff`
-(flow variant `eco2`, `runs/run08.rst`), streamed with seal ring and fill.
-Figures below name their run.
+Two revisions stand in this repository.
+**Release 1.0** (commit 0f7b770, below) is signed off and released.
+**Revision 1.1** adds acquisition of the carrier phase at the start of every
+H-CPM burst, so that a burst with arbitrary carrier phases on its two
+antennas is demodulated (`doc/specification.rst`, Carrier phase
+acquisition).
+Its model study, specification, RTL (frozen at 5f0111d), cases, benches and
+mutants are done, and its final database is signed off: run 10, `make signoff
+RECORD=1` from a fresh clone with an empty `build/`, ended in SIGNOFF PASS
+at horsefly_rx (29 checks pass; frozen, rebuilt, levels, faults and record
+have nothing to judge) with all eight own checks passing (`runs/run10.rst`).
+Revision 1.1 is **not released yet**: the release run (a clean-checkout
+`make signoff RECORD=1`, then `make signoff RELEASE=1`, `make views` and
+`make reports`) is open, and three of the revision's performance targets
+are missed (Status below).
+The outline of 1.0 stays: core 2.50 x 1.368 mm, die 3.22 x 2.088 mm
+(die_area_um2 = 6,723,360), fixed from 52% at 1.0's RTL freeze, and 1.1
+fills 54.56% of it.
+Every figure below names its release or run.
 
-| target | specification | measured | source |
+| target | specification | release 1.0 (closure run, d532a26) | revision 1.1 (run 10) |
 |---|---|---|---|
-| core_clk | 115.2 MHz (8.68 ns) | setup +0.206 ns at slow_1p08V_125C, worst of the four modes | sign-off slack, closure run |
-| hold | no negative slack | +0.094 ns at fast_1p32V_m40C, worst of the four modes | sign-off slack, closure run |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over | sign-off electrical, closure run |
-| clock slew | at most 150 ps | 111.5 ps at typ_1p20V_25C | sign-off clocks, closure run |
-| channel capacity | 96 channels or more | 126 (152 cycles per channel-symbol) | bench, workload run; sign-off goals, closure run |
-| cells | about 32,000 | 32,130 without buffers (41,039 with) at RTL freeze | doc/specification.rst, RTL freeze |
-| bench | every run passes | 12 of 12 runs pass, bist_fault included, in 33.0 s | sign-off bench, closure run |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | sign-off coverage, closure run |
-| mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 control | sign-off mutants, closure run; doc/verification.rst |
-| utilization | 52% at RTL freeze | 52.38% routed, cells and macros over the core | `scripts/check_utilization`, closure run |
-| insertion delay | at most 3.5 ns per clock pad | core_clk 3.234 ns, port_clk 2.578 ns, spi_sck 1.878 ns | `scripts/check_clocks` on the sign-off parasitics, closure run |
-| power | workload over four symbol periods | 41.77 mW at typ_1p20V_25C | sign-off power, closure run |
-| static IR drop | at most 1.6% | VDD 0.31%, VSS 0.22% | sign-off ir, closure run |
-| EM at 1.25 x current | under 60% of the DC limit | worst 0.450 of the limit (Metal1) | `scripts/check_em`, closure run |
-| DRC, main rules | clean | pass on the sealed and filled GDS: the kit's main rules and density, extra rules off | sign-off drc, closure run |
-| DRC, extra rules | clean | pass on the sealed and filled GDS: 863 rules with the extra ones, 0 markers outside the kit's black boxes, 4,067 s | `make drc-extra` on the closure run's GDS, runs/closure.rst |
-| LVS | clean | pass | sign-off lvs, closure run |
-| gate simulation | every run on both netlists | 12 runs pass on the synthesized and the final netlist, BIST and bist_fault included (24 of 24 items) | sign-off gatesim, closure run |
-| equivalence, crossings | proved, listed | pass | sign-off equiv, rtl and crossings, closure run |
-| scan | eight chains shift | all eight shift, 5,258 flops | `tests/scan/run.sh` on the final netlist, closure run |
-| layers | signal and clock nets on Metal1 to TopMetal1, TopMetal2 supply only | pass, 44,558 routed signal and clock nets, 2 supply nets on TopVia2 and TopMetal2 | `scripts/check_layers`, closure run |
-| die area | at most 6,723,360 um2 | 6,723,360 um2 (3,220 x 2,088 um) | sign-off goals, closure run |
+| core_clk | 115.2 MHz (8.68 ns) | setup +0.206 ns at slow_1p08V_125C, worst of the four modes | setup +0.263 ns at slow_1p08V_125C, worst of the four modes |
+| hold | no negative slack | +0.094 ns at fast_1p32V_m40C | +0.101 ns at fast_1p32V_m40C |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over |
+| clock slew | at most 150 ps | 111.5 ps at typ_1p20V_25C | 69.4 ps at typ_1p20V_25C |
+| channel capacity | 96 channels or more | 126 (152 cycles per channel-symbol) | 126 (152 cycles per channel-symbol) |
+| cells | about 32,000; 1.1 about 1,500 to 3,000 more | 32,130 without buffers (41,039 with) at RTL freeze | 36,367 without buffers (46,558 with) at RTL freeze 1.1, 4,237 more |
+| bench | every run passes | 12 of 12 runs, 33.0 s | 12 of 12 runs, 47 s in the run's sign-off (19 s alone) |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | 99.5% of lines, 98.2% of branches |
+| mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 control | 28 of 30, 20 of 20 control; the acquisition's 12 targeted mutants all caught |
+| utilization | the outline of 52% at 1.0's RTL freeze, at most 60% | 52.38% routed, cells and macros over the core | 54.56%, +2.56 points from 52% |
+| insertion delay | at most 3.5 ns per clock pad | core_clk 3.234, port_clk 2.578, spi_sck 1.878 ns | core_clk 3.255, port_clk 2.521, spi_sck 1.852 ns |
+| power | workload over four symbol periods | 41.77 mW at typ_1p20V_25C | 44.23 mW at typ_1p20V_25C |
+| static IR drop | at most 1.6% | VDD 0.31%, VSS 0.22% | VDD 0.38%, VSS 0.25% |
+| EM at 1.25 x current | under 60% of the DC limit | worst 0.450 of the limit (Metal1) | worst 0.829 of the limit (Metal1) |
+| DRC, main rules | clean | pass on the sealed and filled GDS | pass on the sealed and filled GDS |
+| DRC, extra rules | clean | pass, 863 rules, 0 markers outside the kit's black boxes (`make drc-extra`) | not run on 1.1 yet |
+| LVS | clean | pass | pass |
+| gate simulation | every run on both netlists | 24 of 24 items | 24 of 24 items |
+| equivalence, crossings | proved, listed | pass | pass |
+| scan | eight chains shift | all eight, 5,258 flops | all eight, 5,665 flops (chain 6: 993) |
+| layers | signal and clock nets on Metal1 to TopMetal1, TopMetal2 supply only | pass | pass, 49,482 routed signal and clock nets |
+| die area | at most 6,723,360 um2 | 6,723,360 um2 | 6,723,360 um2 |
+| bit errors, new subscribers, uniform phases, 20 dB | at most 0.1% (1.1) | 11.8% | 0.32% (missed) |
+| bursts over 10% wrong, 20 dB | at most 1 in 200 (1.1) | 43.1% | 1.2% (missed) |
+| bit errors at 7 dB against aligned starts | at most 1.25 times (1.1) | | 1.04 times (met) |
+| continuing subscribers, 20 dB | no worse than 1.0 (1.1) | 11.0% | 0.41% (met) |
+
+The performance rows come from `python3 model/study.py` on 80-symbol slots,
+2,304 bursts and 327,168 bits each, with 95% intervals in
+`doc/model.rst` (Acquisition study) and `runs/study/`.
 
 ## Status
 
-Closed: the specification, interface and design review (`doc/`); the
+Revision 1.1, closed: the model study of six acquisition candidates on the
+revision's count (`model/study.py`, `doc/model.rst`, `runs/study/`); the
+specification's acquisition section, with the lock test, gears and every
+rounding, and its RTL freeze at 5f0111d with the cell count; the design
+review's findings R11 to R15; the cases with uniform carrier phases (framing
+keeps 1.0's aligned starts), a new subscriber on each parity at every slot
+(workload), continuing subscribers and monitor to H-CPM changes (slots); the
+acquisition in the RTL (`rtl/acquisition.v`), its unit bench and twelve
+targeted mutants (`tb/unit/detector/`); the bench on the RTL and both
+netlists; the utilization check holding the outline and a 60% ceiling; the
+scan stitching that keeps each synchronizer's first stage ahead of its
+second; two ECO steps (distant clock pins, the reset tree's weak buffers);
+run 10, SIGNOFF PASS with every own check passing, and its record
+(`runs/signoff.csv`); the bonding table regenerated from run 10's database,
+equal to 1.0's.
+
+Revision 1.1, open:
+- Release 1.1: a clean-checkout `make signoff RECORD=1` and `make signoff
+  RELEASE=1`, then `make views` and `make reports` on that database, and
+  `runs/release_1_1.rst`. The kit's extra DRC rules have not been run on
+  1.1's GDS.
+- Three targets of the revision are missed after the study's attempts
+  (`doc/model.rst`, Acquisition study): new subscribers with uniform phases
+  lose 0.36% of their bits at 40 dB and 0.32% at 20 dB (target 0.1%), and
+  1.2% of their bursts lose more than 10% (target 0.5%). The self-noise of
+  the cube terms within twelve symbols, with no stored sum, limits them.
+- Aligned and locked starts in short slots lose more bits than in 1.0
+  (`doc/model.rst`, Performance), and the acquisition took 4,237 cells,
+  above the 1,500 to 3,000 planned.
+
+Closed in release 1.0: the specification, interface and design review (`doc/`); the
 bit-accurate reference model and its cases (`model/`, `tests/cases/`); the
 whole RTL at full size, frozen at commit 86bc4a6 (`rtl/`); the
 self-checking testbench with twelve runs (`tb/`), among them bist_fault,
@@ -82,8 +122,9 @@ kit's extra DRC rules on the final GDS, clean (`runs/closure.rst`); release
 1.0, a `--release` run with SIGNOFF PASS and the views and reports of the
 same database (`runs/release_1_0.rst`).
 
-Open: nothing of the sign-off (there is no `signoff/pending`).
-The known weaknesses below stay in this revision.
+Open in the sign-off: nothing (there is no `signoff/pending`), for release
+1.0 and for run 10 of revision 1.1.
+The known weaknesses below stay.
 
 The specification's layer rule (signal and clock nets on Metal1 to Metal5
 and TopMetal1, TopMetal2 supply only) is judged by `scripts/check_layers`
@@ -94,28 +135,24 @@ The sign-off's drc check reads the kit's main rules and density (591
 rules); its extra rules (`extra_rules = false` in
 `signoff/horsefly_rx.toml`, and a `--release` of over 10,000 cells leaves
 them out too) were run once with `make drc-extra` on the closure run's GDS
-(863 rules, clean). The DRC rows above say which rule set each figure comes
-from.
+(863 rules, clean), and not yet on 1.1's. The DRC rows above say which rule
+set each figure comes from.
 
 Known weaknesses (`doc/integration.rst`, Known weaknesses):
-- The carrier loop pulls in only from within about 0.08 turn of a multiple
-  of 1/3 turn, with both antennas near the same multiple.
-  With carrier phases drawn uniformly for each antenna, about 20% of bits
-  are wrong even at 40 dB (`doc/model.rst`, Performance), and every case
-  therefore starts each subscriber's carrier near a multiple of 1/3 turn.
-  Carrier phase acquisition at the start of a burst is not part of the
-  algorithm.
-- Scan chain 6 (port_clk) holds 993 flops against 701 on chains 0 to 5 and
-  58 on chain 7, so a pattern load takes 993 shift cycles (39.7 us at
-  25 MHz), 51% over the 658 of eight balanced chains.
+- Carrier acquisition (revision 1.1): the missed targets and the cost for
+  aligned and locked starts above.
+- Scan chain 6 (port_clk) holds 993 flops against 768 or 769 on chains 0
+  to 5 and 58 on chain 7 in 1.1, so a pattern load takes 993 shift cycles
+  (39.7 us at 25 MHz), 40% over the 708 of eight balanced chains. It stays
+  for the next revision.
 - The power-grid sizing current of the specification (100 mA) lies above the
   measured 34.7 mA per rail; the EM check uses the measured ir currents, as
   the requirement states.
-- Mutant survivors 18, 21 and 30 are listed with their reasons in
-  `doc/verification.rst`.
-- The twelve bench runs take 33 to 48 s together (33.0 s in the closure
-  run, 35.9 s in CI of a8bf1a2, 48 s on a shared machine in the first
-  rebuild's sign-off run), around the 40 s that the sign-off tool advises.
+- Mutant survivors 19 and 22 of 1.1's draw (18 and 21 of 1.0's) are listed
+  with their reasons in `doc/verification.rst`.
+- The twelve bench runs took 47 s together in run 10's sign-off run on a
+  busy machine (19 s with the bench check alone), around the 40 s that the
+  sign-off tool advises.
 - The Liberty views write the supply pins as plain inputs, and the LVS
   netlist of `make views` has not been read by an LVS tool here (the
   sign-off's lvs stands).
@@ -181,7 +218,7 @@ check of this project (its configuration is `signoff/horsefly_rx.toml`).
 | `scripts/check_clocks DB SDC [SLOW.spef FAST.spef]` | insertion delay per clock pad |
 | `scripts/check_trunks ROUTED.def TECH.lef` | clock trunks at twice the minimum width |
 | `scripts/check_em IR DATABASE TECH.lef` | EM of every supply wire and via from the sign-off ir current files |
-| `scripts/check_utilization DATABASE` | cells and macros over the core, 51 to 53% |
+| `scripts/check_utilization DATABASE` | the outline (die 3,220 x 2,088 um, core 2,500 x 1,368 um) and cells and macros over the core at most 60%, with the difference from the 52% that fixed the outline |
 | `scripts/check_layers DATABASE` | no signal or clock wire or via on TopVia2 or TopMetal2, port pins there only on their bond pads |
 | `make drc-extra` | the kit's DRC deck with its extra rules on the sealed GDS, which the sign-off leaves out |
 | `make views` | the hand-off views from the final database into `build/views`: GDS, die LEF, Liberty per corner, netlists with and without supply pins, SPEF per corner, the four mode SDCs and the LVS netlist (`doc/integration.rst`, Hand-off views) |
@@ -193,7 +230,9 @@ check of this project (its configuration is `signoff/horsefly_rx.toml`).
 | `tests/checks/run.sh`, `tests/fill/run.sh` | the own checks and the fill script, each shown failing on bad inputs |
 | `openroad -python -exit tests/checks/spoil_layers.py DB OUT` | a copy of a routed database with one signal segment moved to TopMetal2, on which `scripts/check_layers` must fail |
 | `tests/scan/run.sh [NETLIST]` | shift simulation through the eight scan chains of the final netlist |
-| `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
+| `python3 model/make_cases.py [--report]` | regenerates `tests/cases/` from the model; `--report` adds the bit error figures, `--without-acquisition` gives 1.0's on the same stimulus |
+| `python3 model/study.py` | the acquisition study: candidates, figures with intervals on 80-symbol slots; `--prior`, `--held`, `--coherent`, `--locked-start` for its probes (`runs/study/`) |
+| `tb/unit/detector/mutants.sh [NAME...]` | twelve targeted mutants of the acquisition, each run on the acquisition bench and a top-level run, all of which must fail (about 6 minutes) |
 
 `build/` holds every result and is not committed.
 
