@@ -10,6 +10,9 @@ ECO rounds were then run again from the same routed database with the two
 steps that run 09's sign-off asked for (commit 38c816b, pulled into the same
 checkout at 03:11), followed by the seal ring, fill and the whole recorded
 sign-off run.
+The utilization check that allows the core one row short of the outline
+(commit 2140809) was pulled into the checkout while the first round ran,
+before the own checks; it is no input of any flow stage.
 
 .. list-table::
    :header-rows: 1
