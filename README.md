@@ -83,7 +83,8 @@ scan stitching that keeps each synchronizer's first stage ahead of its
 second; two ECO steps (distant clock pins, the reset tree's weak buffers);
 run 10, SIGNOFF PASS with every own check passing, and its record
 (`runs/signoff.csv`); the bonding table regenerated from run 10's database,
-equal to 1.0's.
+equal to 1.0's. CI (`.ci/run` with an empty HOME on a fresh clone of
+3def3a4) passed its 14 checks in 19 minutes.
 
 Revision 1.1, open:
 - Release 1.1: a clean-checkout `make signoff RECORD=1` and `make signoff
