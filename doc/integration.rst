@@ -16,8 +16,9 @@ H-CPM burst (``specification.rst``, Carrier phase acquisition).
 For chip integration nothing changes at the pins: the outline, the pads and
 their order, the bonding table, the port budgets, the clocks, the modes and
 the supplies are those of 1.0, so 1.1 is pin- and package-compatible with it.
-What changes is inside the core and in the figures below, all of the final
-database of run 10 against release 1.0 (``runs/run10.rst``).
+What changes is inside the core and in the figures below, all of release
+1.1 against release 1.0: release 1.1's database is run 10's, rebuilt
+exactly from a clean checkout (``runs/release_1_1.rst``; ``runs/run10.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +47,23 @@ database of run 10 against release 1.0 (``runs/run10.rst``).
    * - registers, and the longest scan chain
      - 5,258, 993 (chain 6)
      - 5,664, 993 (chain 6)
+   * - sb_data, sb_valid, sb_slot change at their pads after the port_clk
+       edge at its pad (fast to slow corner)
+     - 2.34 to 7.70 ns
+     - 2.35 to 7.82 ns
+   * - spi_miso changes at its pad after the spi_sck edge at its pad
+     - 2.21 to 7.35 ns
+     - 2.15 to 6.79 ns
+   * - worst setup slack at the board port (sb_data, slow corner)
+     - +3.382 ns
+     - +3.256 ns
+   * - slowest clock to output of the Liberty views at 10 pF
+       (core_clk to irq, slow corner)
+     - 7.100 ns
+     - 7.779 ns
+   * - instances of the LVS netlist of ``make views``
+     - 156,091
+     - 158,529
    * - bit errors of new subscribers, uniform carrier phases, 20 dB
        (``model.rst``, Acquisition study)
      - 0.1178
@@ -54,9 +72,22 @@ database of run 10 against release 1.0 (``runs/run10.rst``).
      - 0.1099
      - 0.0041
 
+The board-port windows come from the release runs' ``make reports``
+(``build/reports/timing.txt``): the latest change is the period less the
+output's maximum delay (22.6 ns for port_clk, 40 ns for spi_sck), the setup
+uncertainty (1.042 ns, 3.0 ns) and the setup slack; the earliest is the hold
+slack plus the 0.05 ns hold uncertainty.
+A board that met 1.0's windows with 0.13 ns of setup and 0.06 ns of hold
+to spare meets 1.1's (sb_data changes up to 0.13 ns later, spi_miso up to
+0.06 ns earlier).
+irq is asynchronous to the board and bounded by one core_clk period
+(8.68 ns); its setup slack at the slow corner is +2.546 ns in 1.1.
+The table under Board-level timing below gives release 1.0's figures; the
+rest of that section holds for 1.1 with the figures above.
+
 The bonding table regenerated from the 1.1 database by ``make
 bonding-table`` equals 1.0's committed table, with no difference in the
-run's checkout.
+run's checkout, and so does the one of release 1.1's ``make reports``.
 
 Die and core
 ------------

@@ -1,7 +1,7 @@
 #!/bin/sh
-# the own checks (EM, utilization, LVS netlist, layers), each on a small
-# database built here, and the bonding table on the committed pad list, must
-# pass as built and fail on a spoiled copy
+# the own checks (EM, utilization, LVS netlist, layers, GDS comparison), each
+# on a small database or file built here, and the bonding table on the
+# committed pad list, must pass as built and fail on a spoiled copy
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/checks
@@ -124,6 +124,19 @@ expect 1 lvs_netlist_cut_short scripts/check_lvs_netlist $out/cut_short.cdl $out
 holds lvs_netlist_cut_short "has no .ENDS"
 
 expect 2 lvs_netlist_missing scripts/check_lvs_netlist $out/none.cdl $out/pads.odb
+
+# two GDS files of one layout, written at other minutes, compare equal; a
+# moved edge, a file cut short and a missing file do not
+python3 $here/tiny_gds.py $out/tiny_a.gds --date 10
+python3 $here/tiny_gds.py $out/tiny_b.gds --date 11
+python3 $here/tiny_gds.py $out/tiny_moved.gds --date 10 --x 1002
+head -c 100 $out/tiny_a.gds > $out/tiny_cut.gds
+expect 0 gds_dates scripts/compare_gds $out/tiny_a.gds $out/tiny_b.gds
+holds gds_dates "compare_gds: passed, 13 records equal but for 4 bytes of dates in 2 BGNLIB and BGNSTR records"
+expect 1 gds_moved scripts/compare_gds $out/tiny_a.gds $out/tiny_moved.gds
+holds gds_moved "record 9 (XY) differs"
+expect 2 gds_cut scripts/compare_gds $out/tiny_cut.gds $out/tiny_a.gds
+expect 2 gds_missing scripts/compare_gds $out/none.gds $out/tiny_a.gds
 
 # the committed bonding table, read back as a pad list, gives the same rows
 # in both formats, the origin line aside

@@ -12,29 +12,27 @@ buffers; 32,100 in release 1.0) and eight SRAM macros,
 flat inside a 64-pad ring, built with OpenROAD-flow-scripts and the Tcl hooks
 in `flow/`.
 
-![The final database of revision 1.1 (run 10 after two ECO rounds, clean checkout of b1c277d with the ECO script of 38c816b)](runs/pictures/run10_eco2.png)
+![The final database of release 1.1 (the same database as run 10 after two ECO rounds)](runs/pictures/run10_eco2.png)
 
-Two revisions stand in this repository.
-**Release 1.0** (commit 0f7b770, below) is signed off and released.
-**Revision 1.1** adds acquisition of the carrier phase at the start of every
-H-CPM burst, so that a burst with arbitrary carrier phases on its two
-antennas is demodulated (`doc/specification.rst`, Carrier phase
-acquisition).
-Its model study, specification, RTL (frozen at 5f0111d), cases, benches and
-mutants are done, and its final database is signed off: run 10, `make signoff
-RECORD=1` from a fresh clone with an empty `build/`, ended in SIGNOFF PASS
-at horsefly_rx (29 checks pass; frozen, rebuilt, levels, faults and record
-have nothing to judge) with all eight own checks passing (`runs/run10.rst`).
-Revision 1.1 is **not released yet**: the release run (a clean-checkout
-`make signoff RECORD=1`, then `make signoff RELEASE=1`, `make views` and
-`make reports`) is open, and three of the revision's performance targets
-are missed (Status below).
+Two releases stand in this repository, both signed off and released.
+**Release 1.0** is commit 0f7b770 (Release 1.0 below).
+**Release 1.1** is the commit that adds `runs/release_1_1.rst` (Release
+1.1 below): it adds acquisition of the carrier phase at the start of every H-CPM burst, so that a burst
+with arbitrary carrier phases on its two antennas is demodulated
+(`doc/specification.rst`, Carrier phase acquisition), with the RTL frozen
+at 5f0111d.
+Its release run, from a fresh clone of e6f516f with an empty `build/`,
+ended in SIGNOFF PASS at horsefly_rx with `--release` (30 checks, the
+record among them) and all eight own checks passing, and rebuilt the
+database of run 10 exactly (`runs/release_1_1.rst`).
+Three of revision 1.1's performance targets are missed (Status below).
 The outline of 1.0 stays: core 2.50 x 1.368 mm, die 3.22 x 2.088 mm
 (die_area_um2 = 6,723,360), fixed from 52% at 1.0's RTL freeze, and 1.1
 fills 54.56% of it.
-Every figure below names its release or run.
+Every figure below names its release or run; the release 1.1 figures come
+from its release run and equal run 10's.
 
-| target | specification | release 1.0 (closure run, d532a26) | revision 1.1 (run 10) |
+| target | specification | release 1.0 (closure run, d532a26) | release 1.1 (release run of e6f516f, the database of run 10) |
 |---|---|---|---|
 | core_clk | 115.2 MHz (8.68 ns) | setup +0.206 ns at slow_1p08V_125C, worst of the four modes | setup +0.263 ns at slow_1p08V_125C, worst of the four modes |
 | hold | no negative slack | +0.094 ns at fast_1p32V_m40C | +0.101 ns at fast_1p32V_m40C |
@@ -42,7 +40,7 @@ Every figure below names its release or run.
 | clock slew | at most 150 ps | 111.5 ps at typ_1p20V_25C | 69.4 ps at typ_1p20V_25C |
 | channel capacity | 96 channels or more | 126 (152 cycles per channel-symbol) | 126 (152 cycles per channel-symbol) |
 | cells | about 32,000; 1.1 about 1,500 to 3,000 more | 32,130 without buffers (41,039 with) at RTL freeze | 36,367 without buffers (46,558 with) at RTL freeze 1.1, 4,237 more |
-| bench | every run passes | 12 of 12 runs, 33.0 s | 12 of 12 runs, 47 s in the run's sign-off (19 s alone) |
+| bench | every run passes | 12 of 12 runs, 33.0 s | 12 of 12 runs, 31.8 s in the release run (47 s in run 10's, 19 s alone) |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | 99.5% of lines, 98.2% of branches |
 | mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 control | 28 of 30, 20 of 20 control; the acquisition's 12 targeted mutants all caught |
 | utilization | the outline of 52% at 1.0's RTL freeze, at most 60% | 52.38% routed, cells and macros over the core | 54.56%, +2.56 points from 52% |
@@ -51,7 +49,7 @@ Every figure below names its release or run.
 | static IR drop | at most 1.6% | VDD 0.31%, VSS 0.22% | VDD 0.38%, VSS 0.25% |
 | EM at 1.25 x current | under 60% of the DC limit | worst 0.450 of the limit (Metal1) | worst 0.829 of the limit (Metal1) |
 | DRC, main rules | clean | pass on the sealed and filled GDS | pass on the sealed and filled GDS |
-| DRC, extra rules | clean | pass, 863 rules, 0 markers outside the kit's black boxes (`make drc-extra`) | not run on 1.1 yet |
+| DRC, extra rules | clean | pass, 863 rules, 0 markers outside the kit's black boxes (`make drc-extra`) | pass, 863 rules, 0 markers outside the kit's black boxes (the configuration of `make drc-extra` on the release GDS) |
 | LVS | clean | pass | pass |
 | gate simulation | every run on both netlists | 24 of 24 items | 24 of 24 items |
 | equivalence, crossings | proved, listed | pass | pass |
@@ -83,14 +81,12 @@ scan stitching that keeps each synchronizer's first stage ahead of its
 second; two ECO steps (distant clock pins, the reset tree's weak buffers);
 run 10, SIGNOFF PASS with every own check passing, and its record
 (`runs/signoff.csv`); the bonding table regenerated from run 10's database,
-equal to 1.0's. CI (`.ci/run` with an empty HOME on a fresh clone of
-3def3a4) passed its 14 checks in 19 minutes.
+equal to 1.0's; release 1.1, a clean-checkout record run and `--release`
+run with SIGNOFF PASS, `make views` and `make reports` on that database, and
+the kit's extra DRC rules on its GDS, and release 1.0 rebuilt from its
+commit with SIGNOFF PASS and its recorded figures (`runs/release_1_1.rst`).
 
 Revision 1.1, open:
-- Release 1.1: a clean-checkout `make signoff RECORD=1` and `make signoff
-  RELEASE=1`, then `make views` and `make reports` on that database, and
-  `runs/release_1_1.rst`. The kit's extra DRC rules have not been run on
-  1.1's GDS.
 - Three targets of the revision are missed after the study's attempts
   (`doc/model.rst`, Acquisition study): new subscribers with uniform phases
   lose 0.36% of their bits at 40 dB and 0.32% at 20 dB (target 0.1%), and
@@ -124,7 +120,7 @@ kit's extra DRC rules on the final GDS, clean (`runs/closure.rst`); release
 same database (`runs/release_1_0.rst`).
 
 Open in the sign-off: nothing (there is no `signoff/pending`), for release
-1.0 and for run 10 of revision 1.1.
+1.0 and for release 1.1.
 The known weaknesses below stay.
 
 The specification's layer rule (signal and clock nets on Metal1 to Metal5
@@ -135,9 +131,9 @@ signal pads.
 The sign-off's drc check reads the kit's main rules and density (591
 rules); its extra rules (`extra_rules = false` in
 `signoff/horsefly_rx.toml`, and a `--release` of over 10,000 cells leaves
-them out too) were run once with `make drc-extra` on the closure run's GDS
-(863 rules, clean), and not yet on 1.1's. The DRC rows above say which rule
-set each figure comes from.
+them out too) were run with the configuration of `make drc-extra` on the
+closure run's GDS and on release 1.1's (863 rules, clean on both).
+The DRC rows above say which rule set each figure comes from.
 
 Known weaknesses (`doc/integration.rst`, Known weaknesses):
 - Carrier acquisition (revision 1.1): the missed targets and the cost for
@@ -151,12 +147,59 @@ Known weaknesses (`doc/integration.rst`, Known weaknesses):
   the requirement states.
 - Mutant survivors 19 and 22 of 1.1's draw (18 and 21 of 1.0's) are listed
   with their reasons in `doc/verification.rst`.
-- The twelve bench runs took 47 s together in run 10's sign-off run on a
-  busy machine (19 s with the bench check alone), around the 40 s that the
-  sign-off tool advises.
+- The twelve bench runs took 31.8 s in release 1.1's release run, 34.7 s
+  in its record run and 47 s in run 10's sign-off run on a busy machine
+  (19 s with the bench check alone), around the 40 s that the sign-off tool
+  advises.
 - The Liberty views write the supply pins as plain inputs, and the LVS
   netlist of `make views` has not been read by an LVS tool here (the
   sign-off's lvs stands).
+
+## Release 1.1
+
+Release 1.1 is the commit that adds its record, `runs/release_1_1.rst`.
+Its database was built by `make signoff RECORD=1` from a fresh clone of
+commit e6f516f with an empty `build/` (05:00 to 06:53, 1 h 30 min to the
+sealed and filled GDS), and signed off with `make signoff RELEASE=1` in the
+same checkout (06:56 to 07:18); the record run wrote a `runs/signoff.csv`
+equal to the committed one, so there was no record to commit in between.
+The synthesized netlist, the final DEF and netlist are equal to run 10's,
+the GDS differs only in the date fields of its library and structure
+headers, and the layout picture is byte-equal, so the figures of run 10 and
+of the release are the same.
+From e6f516f to release 1.1 only `README.md`, `runs/`, `doc/` and the GDS
+comparison with its self-test (`scripts/compare_gds`, `tests/checks/`)
+change, none of them an input of a flow stage or of the sign-off run.
+
+| target | release run |
+|---|---|
+| sign-off | SIGNOFF PASS at horsefly_rx with `--release`: 30 checks pass, the record among them (17 figures equal to `runs/signoff.csv`); frozen, rebuilt, levels and faults have nothing to judge |
+| own checks | 8 of 8 pass: insertion delay, trunks, EM, utilization, layers, scan shift, four-state reset |
+| setup / hold | +0.263 ns at slow_1p08V_125C / +0.101 ns at fast_1p32V_m40C, worst of the four modes |
+| power, IR, EM | 44.23 mW; VDD 0.379%, VSS 0.253%; worst 0.829 of the EM limit |
+| DRC, LVS, gate simulation | pass, pass, 24 of 24 items |
+| DRC, extra rules | pass, 863 rules, 0 markers outside the kit's black boxes (the configuration of `make drc-extra` on the release GDS) |
+| coverage, mutants | 99.5% / 98.2%; 28 of 30, 20 of 20 control |
+| die area | 6,723,360 um2 |
+| views | `make views`: GDS, die LEF (as 1.0's: 48 pins, 165 obstruction rectangles), three Liberty models, two netlists, three SPEF, four SDC, the LVS netlist; `scripts/check_lvs_netlist` passes (158,529 instances, 48 ports) |
+| reports | `make reports`: 12 timing runs (4 modes x 3 corners), 0 failing endpoints, worst setup and hold 0.0 ps from the sign-off's and every run within 10 ps; IR; EM; the bonding table equal to `doc/bonding_table.csv` |
+
+`runs/release_1_1.rst` has the stage times, the report lines and a table of
+release 1.0 against release 1.1.
+For chip integration nothing changes at the pins; `doc/integration.rst`,
+Revision 1.1, gives the changed figures (the board ports' windows move
+against the board by at most 0.13 ns, irq's clock to output by 0.68 ns)
+and the known weaknesses.
+Not run: the extra DRC rules in the release run itself (run beside it on
+the same GDS, clean); an LVS tool on the LVS netlist of `make views` (the
+sign-off's lvs stands); the flow's own `make lvs`, which fails as
+installed; faults and levels had nothing to judge.
+
+To rebuild release 1.1: clone the repository at the release 1.1 commit, make
+`build/` an empty folder (or a link to one), and run `make signoff
+RECORD=1`, then `make signoff RELEASE=1`, `make views` and `make reports`
+(about 1 h 55 min and 22 minutes for the two sign-off runs, 2 minutes for
+views and reports, on 15 cores shared with two other jobs).
 
 ## Release 1.0
 
@@ -195,6 +238,13 @@ lvs stands); the flow's own `make lvs`, which fails as installed; faults and
 levels had nothing to judge. The known weaknesses are those listed in
 Status above.
 
+Release 1.0 stays buildable from its commit: a fresh clone of 0f7b770 with
+an empty `build/` and `make signoff`, run with the sign-off of this machine
+(signoff 1.6d) beside the release 1.1 build, ended in SIGNOFF PASS at
+horsefly_rx (30 checks; the record check found all 17 recorded figures of
+its `runs/signoff.csv` equal) with all eight own checks passing
+(`runs/release_1_1.rst`, Release 1.0 rebuilt).
+
 To rebuild release 1.0: clone the repository at commit 0f7b770, make `build/` an
 empty folder (or a link to one), and run `make signoff RECORD=1`, then
 `make signoff RELEASE=1` (about 2 h 10 min for the build and 25 minutes for
@@ -226,6 +276,7 @@ check of this project (its configuration is `signoff/horsefly_rx.toml`).
 | `make reports` | timing per mode and corner, IR and EM of the final database into `build/reports` |
 | `make bonding-table` | `doc/bonding_table.csv` and `.rst` from the final database, stopping on a pad count that differs from the specification |
 | `scripts/check_lvs_netlist CDL DATABASE` | the LVS netlist's instances and ports against the database |
+| `scripts/compare_gds A.gds B.gds` | two GDS files record by record: equal but for the dates of library and structure headers, or the first other difference |
 | `make eco` | two rounds of the ECO stage (`flow/eco.tcl`) on the routed database, each against the sign-off parasitics of its input, into the flow variants `eco` and `eco2`, then the sealed and filled GDS |
 | `make signoff [RECORD=1 \| RELEASE=1]` | the flow and the ECO rounds to the sealed and filled GDS, the whole `signoff run` (`--record` renews runs/signoff.csv; `--release` applies the release bars against that record, so it is a separate, later run) and the project's own checks, on `eco2` |
 | `tests/checks/run.sh`, `tests/fill/run.sh` | the own checks and the fill script, each shown failing on bad inputs |
