@@ -21,8 +21,10 @@ Commits
   to the sign-off step on the same database.
 - ``make views`` and ``make reports`` on the release run's outputs,
   07:18 to 07:20.
-- Release 1.1 is the commit that completes this record, named in the
-  README; between e6f516f and it only ``README.md``, ``runs/``, ``doc/``
+- Release 1.1 is commit 2cfa46f, the commit that adds this record;
+  the README names it, and CI (``.ci/run`` with an empty HOME on a fresh
+  clone of 2cfa46f) passed its 14 checks in 14 minutes.
+  Between e6f516f and 2cfa46f only ``README.md``, ``runs/``, ``doc/``
   and the GDS comparison with its self-test (``scripts/compare_gds``,
   ``tests/checks/``) change, none of them an input of a flow stage or of
   the sign-off run.

@@ -16,8 +16,7 @@ in `flow/`.
 
 Two releases stand in this repository, both signed off and released.
 **Release 1.0** is commit 0f7b770 (Release 1.0 below).
-**Release 1.1** is the commit that adds `runs/release_1_1.rst` (Release
-1.1 below): it adds acquisition of the carrier phase at the start of every H-CPM burst, so that a burst
+**Release 1.1** is commit 2cfa46f (Release 1.1 below): it adds acquisition of the carrier phase at the start of every H-CPM burst, so that a burst
 with arbitrary carrier phases on its two antennas is demodulated
 (`doc/specification.rst`, Carrier phase acquisition), with the RTL frozen
 at 5f0111d.
@@ -157,7 +156,10 @@ Known weaknesses (`doc/integration.rst`, Known weaknesses):
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds its record, `runs/release_1_1.rst`.
+Release 1.1 is commit 2cfa46f, the commit that adds its record,
+`runs/release_1_1.rst`.
+The repository holds no tag `v1.1`, as it holds no `v1.0`: tags are not
+part of the landed history, and the commits named here stand for them.
 Its database was built by `make signoff RECORD=1` from a fresh clone of
 commit e6f516f with an empty `build/` (05:00 to 06:53, 1 h 30 min to the
 sealed and filled GDS), and signed off with `make signoff RELEASE=1` in the
@@ -195,7 +197,11 @@ the same GDS, clean); an LVS tool on the LVS netlist of `make views` (the
 sign-off's lvs stands); the flow's own `make lvs`, which fails as
 installed; faults and levels had nothing to judge.
 
-To rebuild release 1.1: clone the repository at the release 1.1 commit, make
+CI (`.ci/run` with an empty HOME, on a fresh clone of 2cfa46f) passed its
+14 checks in 14 minutes, the GDS comparison's self-test among the own
+checks'.
+
+To rebuild release 1.1: clone the repository at commit 2cfa46f, make
 `build/` an empty folder (or a link to one), and run `make signoff
 RECORD=1`, then `make signoff RELEASE=1`, `make views` and `make reports`
 (about 1 h 55 min and 22 minutes for the two sign-off runs, 2 minutes for
