@@ -16,8 +16,9 @@ in `flow/`.
 
 Two releases stand in this repository, both signed off and released.
 **Release 1.0** is commit 0f7b770 (Release 1.0 below).
-**Release 1.1** is commit 2cfa46f (Release 1.1 below): it adds acquisition of the carrier phase at the start of every H-CPM burst, so that a burst
-with arbitrary carrier phases on its two antennas is demodulated
+**Release 1.1** is commit 2cfa46f (Release 1.1 below): it adds
+acquisition of the carrier phase at the start of every H-CPM burst, so that
+a burst with arbitrary carrier phases on its two antennas is demodulated
 (`doc/specification.rst`, Carrier phase acquisition), with the RTL frozen
 at 5f0111d.
 Its release run, from a fresh clone of e6f516f with an empty `build/`,
