@@ -36,7 +36,7 @@ Signal flow
    writes them, with a frame flag and a slot tag, into the 16-deep ingress
    clock-crossing FIFO.
 2. The prefilter (core_clk) adds each record into the channel's sample
-   window with one read-modify-write per tap.
+   window with one read-modify-write per tap, and writes the newest tap.
 3. The scheduler counts instants from the slot tag and queues each
    channel-symbol when its last instant is complete.
 4. The tracker interpolates four samples per antenna at the channel's
@@ -66,6 +66,11 @@ tag is a multiple of four.
 A tag on any other instant is ignored and counted as a framing error.
 A tag belongs to the instant whose frame byte followed it, even when that
 instant is later cut short.
+An instant cut inside channel 0's record is written into the ingress FIFO
+as a zero record for channel 0 with the instant's tag, so the core
+completes it like any other cut instant.
+A tag whose frame byte is refused while the ingress FIFO is down is lost
+with that instant.
 
 Symbol s of a slot (s = 0, 1, ...) covers the filtered instants
 a_s + 4s to a_s + 4s + 4, where a_s is the slot's tagged instant.
@@ -85,8 +90,10 @@ memory BIST and after the ingress FIFO has been taken down by a port soft
 reset.
 During a restart:
 
-* the scheduler writes every word of u_context and every word of
-  u_survivor0 and u_survivor1 (initial values below), 1,024 cycles;
+* the scheduler writes every word of u_context, u_survivor0 and
+  u_survivor1 (initial values below), the three macros side by side over
+  their 512 addresses, in 512 core_clk cycles (4.4 us);
+* the three window macros are cleared to 0 in the same cycles;
 * records are dropped until the writes are done and a record with the slot
   tag and the frame flag arrives;
 * the soft-bit FIFO and the egress FIFO are emptied;
@@ -107,16 +114,28 @@ For each record x of channel c at instant a, and each tap k = 0 to 4, the
 term is ``term_k = (h_k * x) >>> 5`` and the window word of instant
 a + k is updated:
 
-* if k = 4, or if this is the first record of the channel since the
-  restart, the word is written with term_k;
+* if k = 4, the word is written with term_k;
 * otherwise the word is read, term_k is added (16-bit wrap-around) and the
   word is written back.
 
+The restart clears every window word to 0, so the first record of a
+channel after a restart adds its terms to zero words.
 The window word of instant a is final once record a has been added.
 
-Each read-modify-write takes six core_clk cycles and each plain write three,
-so a record takes 28 cycles when the tracker does not hold the macro, and
-126 channels take 3,528 of the 4,800 core_clk cycles of an instant.
+A record takes 16 core_clk cycles when the tracker does not hold the macro.
+The write of tap 4 takes four (accept, sum, copy, write), and each
+read-modify-write takes three (sum, copy, write), because the read for the
+next tap is issued while the current tap is summed and its word arrives two
+cycles later.
+A zero record changes only tap 4, which it writes with zero data two cycles
+after it is accepted.
+126 channels take 2,016 of the 4,800 core_clk cycles of an instant.
+At the full port rate a record arrives every six port_clk cycles (24
+core_clk cycles), so the prefilter keeps pace with the port and records do
+not accumulate in the ingress FIFO.
+A cut instant is completed with up to 96 zero records in 192 cycles, while
+at most eight records of the next instant can arrive, so 16 records of
+ingress FIFO leave a margin of eight.
 The read word is registered in the prefilter before the adder, and each
 window macro has its own write-data register, because the three macros lie
 up to 2.4 mm apart in the middle strip (run 05 missed setup by 0.84 ns on

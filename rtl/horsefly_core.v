@@ -112,18 +112,20 @@ module horsefly_core #(
     wire        pf_ready;
     wire [6:0]  pf_channel;
     wire [3:0]  pf_instant;
-    wire        pf_first;
     wire [47:0] pf_data;
     wire        pf_done;
+    wire        init_req;
+    wire        window_cleared;
 
     prefilter u_prefilter (
         .clk          (core_clk),
         .dp_rst_n     (dp_rst_n),
+        .clear_req    (init_req),
+        .clear_done   (window_cleared),
         .pf_valid     (pf_valid),
         .pf_ready     (pf_ready),
         .pf_channel   (pf_channel),
         .pf_instant   (pf_instant),
-        .pf_first     (pf_first),
         .pf_data      (pf_data),
         .pf_done      (pf_done),
         .trk_win_req  (trk_win_req),
@@ -140,8 +142,8 @@ module horsefly_core #(
 
     // scheduler
     wire [95:0] channel_mode;
-    wire        init_req;
     wire        init_done;
+    wire        detector_init_done;
     wire        restart;
     wire        init_busy;
     wire        synced;
@@ -161,6 +163,9 @@ module horsefly_core #(
     wire        job_emit_same_slot;
     wire        job_emit_slot_start;
 
+    // restart writes of the detector and the window clear run side by side
+    assign init_done = detector_init_done & window_cleared;
+
     scheduler u_scheduler (
         .clk                 (core_clk),
         .dp_rst_n            (dp_rst_n),
@@ -172,7 +177,6 @@ module horsefly_core #(
         .pf_ready            (pf_ready),
         .pf_channel          (pf_channel),
         .pf_instant          (pf_instant),
-        .pf_first            (pf_first),
         .pf_data             (pf_data),
         .pf_done             (pf_done),
         .channel_mode        (channel_mode),
@@ -225,7 +229,7 @@ module horsefly_core #(
         .dp_rst_n            (dp_rst_n),
         .scan_en             (scan_en),
         .init_req            (init_req),
-        .init_done           (init_done),
+        .init_done           (detector_init_done),
         .job_valid           (job_valid),
         .job_ready           (job_ready),
         .job_channel         (job_channel),
@@ -358,6 +362,7 @@ module horsefly_core #(
     );
 
     wire       bist_start;
+    wire       bist_allowed;
     wire       bist_busy;
     wire       bist_done;
     wire       bist_refused;
@@ -388,6 +393,7 @@ module horsefly_core #(
         .dp_soft           (dp_soft),
         .port_soft         (port_soft),
         .bist_start        (bist_start),
+        .bist_allowed      (bist_allowed),
         .channel_mode      (channel_mode),
         .irq               (irq)
     );
@@ -408,7 +414,7 @@ module horsefly_core #(
         .core_rst_n (core_rst_n),
         .scan_en   (scan_en),
         .start     (bist_start),
-        .dp_soft   (dp_soft),
+        .allowed   (bist_allowed),
         .bist_hold (bist_hold),
         .busy      (bist_busy),
         .done      (bist_done),

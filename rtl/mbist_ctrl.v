@@ -3,7 +3,7 @@ module mbist_ctrl (
     input  wire       core_rst_n,
     input  wire       scan_en,
     input  wire       start,
-    input  wire       dp_soft,
+    input  wire       allowed,
     output wire       bist_hold,
     output wire       busy,
     output wire       done,
@@ -91,7 +91,7 @@ module mbist_ctrl (
 
             case (phase)
                 PHASE_IDLE: begin
-                    if (start & dp_soft) begin
+                    if (start & allowed) begin
                         phase       <= PHASE_LEAD;
                         count       <= 3'd0;
                         busy_out    <= 1'b1;

@@ -80,12 +80,18 @@ module port_ingress (
     wire collect  = take & valid_in & ~frame_in & (mode == MODE_RUN);
     wire complete = collect & (count == 3'd5);
     wire first    = (channel == 7'd0);
+    wire refused  = ~take & valid_in & frame_in;
+
+    // an instant cut inside channel 0's record leaves a zero record for it,
+    // so that the core sees the instant, completes it and binds its tag
+    wire hollow   = cut & first;
+    wire emit     = complete | hollow;
 
     // slot tag
     wire rise       = slot_level & ~slot_prev;
     wire acceptable = ~tagged_once | (phase == 2'd0);
     wire tag        = bound & first & acceptable;
-    wire rejected   = complete & bound & first & ~acceptable;
+    wire rejected   = emit & bound & first & ~acceptable;
 
     sync_cell u_slot_sync (
         .clk   (port_clk),
@@ -104,21 +110,25 @@ module port_ingress (
         end else begin
             slot_prev <= slot_level;
 
-            if (start) begin
+            // a frame byte refused while the FIFO is down takes its tag with it
+            if (start | refused) begin
                 armed <= rise;
-                bound <= bound | armed;
             end else if (rise) begin
                 armed <= 1'b1;
             end
 
-            if (complete & first) begin
+            if (!take) begin
+                bound <= 1'b0;
+            end else if (start) begin
+                bound <= (bound & ~hollow) | armed;
+            end else if (complete & first) begin
                 bound <= 1'b0;
             end
 
             if (!take) begin
                 tagged_once <= 1'b0;
                 phase       <= 2'd0;
-            end else if (complete & first) begin
+            end else if (emit & first) begin
                 if (tag) begin
                     tagged_once <= 1'b1;
                     phase       <= 2'd1;
@@ -177,8 +187,8 @@ module port_ingress (
         end
     end
 
-    assign fifo_wr_en   = complete;
-    assign fifo_wr_data = {tag, first, shift, data_in};
+    assign fifo_wr_en   = emit;
+    assign fifo_wr_data = hollow ? {tag, 49'h1_0000_0000_0000} : {tag, first, shift, data_in};
 
     // dropped bytes
     // the counter steps by at most one per cycle so that its Gray value

@@ -1,11 +1,12 @@
 module prefilter (
     input  wire         clk,
     input  wire         dp_rst_n,
+    input  wire         clear_req,
+    output wire         clear_done,
     input  wire         pf_valid,
     output wire         pf_ready,
     input  wire [6:0]   pf_channel,
     input  wire [3:0]   pf_instant,
-    input  wire         pf_first,
     input  wire [47:0]  pf_data,
     output wire         pf_done,
     input  wire         trk_win_req,
@@ -23,15 +24,12 @@ module prefilter (
     localparam IDLE  = 3'd0;
     localparam SUM   = 3'd1;
     localparam WRITE = 3'd2;
-    localparam READ  = 3'd3;
-    localparam WAIT  = 3'd4;
-    localparam DATA  = 3'd5;
-    localparam LOAD  = 3'd6;
-    localparam COPY  = 3'd7;
+    localparam DATA  = 3'd3;
+    localparam COPY  = 3'd4;
+    localparam CLEAR = 3'd5;
 
     reg [2:0]  state;
     reg [2:0]  tap;
-    reg        write_only;
     reg        tap4_only;
     reg [47:0] sample;
     reg [1:0]  bank;
@@ -44,6 +42,13 @@ module prefilter (
     reg        trk_req_d1;
     reg [1:0]  trk_bank_d1;
     reg [2:0]  read_pick;
+    reg [2:0]  read_tap;
+    reg        read_waiting;
+    reg        read_valid;
+    reg [1:0]  read_flight;
+    reg [8:0]  clear_addr;
+    reg        clear_finished;
+    reg        zero_din;
 
     // term of one 12-bit component for tap k, h = (-8, 64, 144, 64, -8)
     function [15:0] tap_term;
@@ -68,26 +73,37 @@ module prefilter (
                             tap_term(sample[35:24], tap),
                             tap_term(sample[47:36], tap)};
 
+    // reads run one tap ahead of the writes: the read for tap t + 1 goes out
+    // while tap t is summed and copied, and at most one read word is held
+    wire       consume     = (state == DATA) && read_valid;
+    wire       read_free   = !read_waiting || consume;
+    wire       read_state  = (state == SUM) || (state == COPY) || (state == DATA);
+    wire       read_want   = read_state && !tap4_only && (read_tap != 3'd4) && read_free;
+    wire       write_want  = (state == WRITE);
+    wire       clearing    = (state == CLEAR);
+
     // macro arbitration, tracker first
     // a read also waits for a tracker read on another macro, so the two never return
     // in the same cycle and share one data multiplexer
-    wire       pf_access = (state == WRITE) || (state == READ);
-    wire       blocked   = trk_win_req && ((trk_win_bank == bank) || (state == READ));
-    wire       issue     = pf_access && !blocked;
-    wire [3:0] word      = instant + {1'b0, tap};
-    wire [8:0] pf_addr   = {row, word};
-    wire       last_tap  = (tap == 3'd3) || (tap4_only && (tap == 3'd4));
+    wire       blocked     = trk_win_req && ((trk_win_bank == bank) || read_want || clearing);
+    wire       read_issue  = read_want && !blocked;
+    wire       write_issue = write_want && !blocked;
+    wire       clear_issue = clearing && !blocked;
+    wire [2:0] access_tap  = read_want ? read_tap : tap;
+    wire [3:0] word        = instant + {1'b0, access_tap};
+    wire [8:0] pf_addr     = clearing ? clear_addr : {row, word};
+    wire       last_tap    = (tap == 3'd3) || (tap4_only && (tap == 3'd4));
 
     genvar m;
     generate
         for (m = 0; m < 3; m = m + 1) begin : g_macro
             wire trk_hit = trk_win_req && (trk_win_bank == m);
-            wire pf_hit  = issue && (bank == m);
+            wire pf_hit  = ((read_issue || write_issue) && (bank == m)) || clear_issue;
             assign win_men[m]          = trk_hit || pf_hit;
-            assign win_wen[m]          = pf_hit && (state == WRITE);
-            assign win_ren[m]          = trk_hit || (pf_hit && (state == READ));
+            assign win_wen[m]          = pf_hit && !read_want;
+            assign win_ren[m]          = trk_hit || (pf_hit && read_want);
             assign win_addr[9*m+8:9*m] = trk_hit ? trk_win_addr : pf_addr;
-            assign win_din[64*m+63:64*m] = din_q[64*m+63:64*m];
+            assign win_din[64*m+63:64*m] = zero_din ? 64'd0 : din_q[64*m+63:64*m];
         end
     endgenerate
 
@@ -104,66 +120,103 @@ module prefilter (
     // tap sequencer: tap 4 is written first, then taps 0 to 3
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
-            state  <= IDLE;
-            tap    <= 3'd4;
-            done_q <= 1'b0;
+            state          <= IDLE;
+            tap            <= 3'd4;
+            done_q         <= 1'b0;
+            clear_addr     <= 9'd0;
+            clear_finished <= 1'b0;
         end else begin
             done_q <= 1'b0;
+            if (!clear_req) begin
+                clear_finished <= 1'b0;
+            end
             case (state)
                 IDLE: begin
-                    if (pf_valid) begin
+                    clear_addr <= 9'd0;
+                    if (clear_req && !clear_finished) begin
+                        state <= CLEAR;
+                    end else if (pf_valid) begin
                         tap   <= 3'd4;
-                        state <= SUM;
+                        state <= (pf_data == 48'd0) ? WRITE : SUM;
+                    end
+                end
+                CLEAR: begin
+                    if (clear_issue) begin
+                        clear_addr <= clear_addr + 9'd1;
+                        if (clear_addr == 9'd511) begin
+                            clear_finished <= 1'b1;
+                            state          <= IDLE;
+                        end
                     end
                 end
                 SUM: begin
                     state <= COPY;
                 end
+                COPY: begin
+                    state <= WRITE;
+                end
                 WRITE: begin
-                    if (issue) begin
+                    if (write_issue) begin
                         if (last_tap) begin
                             done_q <= 1'b1;
                             state  <= IDLE;
                         end else begin
                             tap   <= (tap == 3'd4) ? 3'd0 : tap + 3'd1;
-                            state <= write_only ? SUM : READ;
+                            state <= DATA;
                         end
                     end
                 end
-                READ: begin
-                    if (issue) begin
-                        state <= WAIT;
+                DATA: begin
+                    if (read_valid) begin
+                        state <= COPY;
                     end
                 end
-                WAIT: begin
-                    state <= LOAD;
-                end
-                LOAD: begin
-                    state <= DATA;
-                end
-                DATA: begin
-                    state <= COPY;
-                end
                 default: begin
-                    state <= WRITE;
+                    state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // read tracking; a read word arrives two cycles after its access
+    always @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            read_tap     <= 3'd4;
+            read_waiting <= 1'b0;
+            read_valid   <= 1'b0;
+            read_flight  <= 2'd0;
+        end else begin
+            read_flight <= {read_flight[0], read_issue};
+            if (pf_ready && pf_valid) begin
+                read_tap <= 3'd0;
+            end else if (read_issue) begin
+                read_tap <= (read_tap == 3'd3) ? 3'd4 : read_tap + 3'd1;
+            end
+            if (read_issue) begin
+                read_waiting <= 1'b1;
+            end else if (consume) begin
+                read_waiting <= 1'b0;
+            end
+            if (read_flight[1]) begin
+                read_valid <= 1'b1;
+            end else if (consume) begin
+                read_valid <= 1'b0;
+            end
         end
     end
 
     // record and sums
     always @(posedge clk) begin
         if (pf_ready && pf_valid) begin
-            sample     <= pf_data;
-            bank       <= pf_channel[6:5];
-            row        <= pf_channel[4:0];
-            instant    <= pf_instant;
-            write_only <= pf_first;
+            sample    <= pf_data;
+            bank      <= pf_channel[6:5];
+            row       <= pf_channel[4:0];
+            instant   <= pf_instant;
             // adding zero leaves taps 0 to 3 unchanged, so a zero record only writes tap 4
-            tap4_only  <= !pf_first && (pf_data == 48'd0);
+            tap4_only <= (pf_data == 48'd0);
         end
 
-        if (state == SUM || state == DATA) begin
+        if (state == SUM || consume) begin
             sum_q[15:0]  <= addend[15:0]  + term_now[15:0];
             sum_q[31:16] <= addend[31:16] + term_now[31:16];
             sum_q[47:32] <= addend[47:32] + term_now[47:32];
@@ -172,7 +225,7 @@ module prefilter (
 
         // the window macros lie up to 2.4 mm apart, and the read word takes
         // its own cycle to cross to the adder
-        if (state == LOAD) begin
+        if (read_flight[1]) begin
             read_q <= read_word;
         end
     end
@@ -189,6 +242,19 @@ module prefilter (
         end
     endgenerate
 
+    // a zero record and the restart clear write zeros from a flop of their own
+    always @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            zero_din <= 1'b0;
+        end else if (state == IDLE) begin
+            if (clear_req && !clear_finished) begin
+                zero_din <= 1'b1;
+            end else if (pf_valid) begin
+                zero_din <= (pf_data == 48'd0);
+            end
+        end
+    end
+
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             trk_req_d1  <= 1'b0;
@@ -203,7 +269,8 @@ module prefilter (
         end
     end
 
-    assign pf_ready = (state == IDLE);
-    assign pf_done  = done_q;
+    assign pf_ready   = (state == IDLE) && !(clear_req && !clear_finished);
+    assign pf_done    = done_q;
+    assign clear_done = clear_finished;
 
 endmodule

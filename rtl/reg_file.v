@@ -23,6 +23,7 @@ module reg_file (
     output wire        dp_soft,
     output wire        port_soft,
     output wire        bist_start,
+    output wire        bist_allowed,
     output wire [95:0] channel_mode,
     output wire        irq
 );
@@ -59,6 +60,7 @@ module reg_file (
     reg  [15:0] read_value;
     reg  [1:0]  ctrl;
     reg         start;
+    reg         allowed;
     reg  [3:0]  irq_status;
     reg  [3:0]  irq_enable;
     reg  [15:0] overflow_rounds;
@@ -151,6 +153,7 @@ module reg_file (
             read_value      <= 16'd0;
             ctrl            <= 2'd0;
             start           <= 1'b0;
+            allowed         <= 1'b0;
             irq_status      <= 4'd0;
             irq_enable      <= 4'd0;
             overflow_rounds <= 16'd0;
@@ -161,7 +164,9 @@ module reg_file (
             irq_out         <= 1'b0;
         end else begin
             req_seen       <= req_sync;
+            // a start is judged by CTRL[0] before the write that carries it
             start          <= write_ctrl & req_wdata[2];
+            allowed        <= ctrl[0];
             errors_parity  <= ^errors_sync;
             dropped_parity <= ^dropped_sync;
             done_prev      <= bist_done;
@@ -201,6 +206,7 @@ module reg_file (
     assign dp_soft      = ctrl[0];
     assign port_soft    = ctrl[1];
     assign bist_start   = start;
+    assign bist_allowed = allowed;
     assign channel_mode = mode;
     assign irq          = irq_out;
 

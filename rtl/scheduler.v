@@ -9,7 +9,6 @@ module scheduler (
     input  wire        pf_ready,
     output wire [6:0]  pf_channel,
     output wire [3:0]  pf_instant,
-    output wire        pf_first,
     output wire [47:0] pf_data,
     input  wire        pf_done,
     input  wire [95:0] channel_mode,
@@ -102,7 +101,6 @@ module scheduler (
     reg [6:0]  rec_channel;
     reg [1:0]  rec_phase;
     reg [5:0]  rec_round;
-    reg        rec_first;
 
     wire at_start   = (rec_channel == 7'd0);
     wire fill       = head_valid && head_frame && !at_start;
@@ -116,7 +114,6 @@ module scheduler (
     assign pf_valid   = send;
     assign pf_channel = rec_channel;
     assign pf_instant = {rec_round[1:0], rec_phase};
-    assign pf_first   = rec_first;
     assign pf_data    = fill ? 48'd0 : fifo_rd_data[47:0];
     assign fifo_rd_en = head_valid && (idle_drop || hunt_drop || (running && (stray || (pf_accept && !fill))));
 
@@ -125,17 +122,14 @@ module scheduler (
             rec_channel <= 7'd0;
             rec_phase   <= 2'd0;
             rec_round   <= 6'd0;
-            rec_first   <= 1'b1;
         end else if (!running) begin
             rec_channel <= 7'd0;
             rec_phase   <= 2'd0;
             rec_round   <= 6'd0;
-            rec_first   <= 1'b1;
         end else if (pf_accept) begin
             if (rec_channel == 7'd95) begin
                 rec_channel <= 7'd0;
                 rec_phase   <= rec_phase + 2'd1;
-                rec_first   <= 1'b0;
                 if (rec_phase == 2'd3) begin
                     rec_round <= rec_round + 6'd1;
                 end
