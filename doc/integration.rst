@@ -730,8 +730,9 @@ The chip is brought up as follows:
    Both clocks must run, because the release reaches each domain through
    two of its flops.
 #. The datapath restarts.
-   It writes the initial words of u_context, u_survivor0 and u_survivor1 in
-   1,024 core_clk cycles (8.9 us), with STATUS[2] set.
+   It writes the initial words of u_context, u_survivor0 and u_survivor1
+   and clears u_window0 to u_window2, all side by side, in 512 core_clk
+   cycles (4.4 us), with STATUS[2] set.
 #. Configure the chip over SPI (mode 0, spi_sck at most 10 MHz, frames at
    least 300 ns apart).
    ID reads 0x4852.
@@ -747,8 +748,7 @@ The chip is brought up as follows:
    after a restart (3.17 ms) carry erasures.
 
 The datapath soft reset (CTRL[0]) and the port soft reset (CTRL[1]) are each
-followed by the same restart, and after a port soft reset byte assembly
-resumes at the next rx_frame.
+followed by the same restart.
 Their effects are listed in ``interface.rst``, Resets.
 The bench holds rst_n low for about 300 ns at the start of every run, with
 spi_csn high.
@@ -763,8 +763,10 @@ A_BIST_EN changes:
 
 #. Write CTRL = 0x0001 (datapath soft reset).
 #. Write CTRL = 0x0005 (BIST start with the soft reset still set).
-   A start while CTRL[0] is clear is refused: STATUS[6] is set and nothing
-   else happens.
+   A start is refused unless CTRL[0] is already set by an earlier write
+   (step 1).
+   STATUS[6] is then set and the test does not run, but the write still sets
+   CTRL[0], which holds the datapath in reset as usual.
    An accepted start clears STATUS[4], STATUS[5], STATUS[6] and BIST_FAIL.
 #. Wait for STATUS[4], or for irq with IRQ_ENABLE[3] set.
    The sign-off bench (run test=bist) sees the test done within 52.5 us.

@@ -242,7 +242,8 @@ Every register is reset by rst_n only.
      - STATUS
      - RO
      - 0x0003 during reset
-     - [0] datapath down, [1] port down, [2] restart busy, [3] BIST busy,
+     - [0] datapath down, [1] port down (the ingress FIFO is down, in every
+       reset and during BIST), [2] restart busy, [3] BIST busy,
        [4] BIST done, [5] BIST fail, [6] BIST refused, [7] synchronized
        (a slot tag has been accepted since the restart)
    * - 0x03
@@ -265,7 +266,11 @@ Every register is reset by rst_n only.
      - RX_DROPPED
      - RO
      - 0
-     - rx bytes dropped while the ingress was not accepting, saturating
+     - rx bytes that reach the ingress FIFO in no record, saturating.
+       These are the bytes refused in a reset, six for each record lost at a
+       full ingress FIFO, the partial record of a cut instant, the bytes
+       after the 576th and the bytes before the first rx_frame after a
+       reset. Each of them also sets IRQ_STATUS[1].
    * - 0x07
      - OVERFLOW_ROUNDS
      - RO
@@ -299,10 +304,13 @@ of the new slot.
 When a hardware event and a write of 1 to the same IRQ_STATUS bit meet in
 one cycle, the event wins and the bit stays set.
 
-BIST start is refused unless CTRL[0] is already set: BIST refused is then set
-and nothing else happens.
+BIST start is refused unless CTRL[0] is already set by an earlier write.
+BIST refused is then set and nothing else happens.
+CTRL = 0x0005 written while CTRL[0] is clear is therefore refused, although
+the same write sets CTRL[0] and holds the datapath in reset as usual.
 An accepted start clears BIST done, BIST fail, BIST refused and BIST_FAIL,
 sets BIST busy, and runs a March C- test on all eight macros at core_clk.
+A start while BIST is busy is ignored, whatever CTRL[0] holds.
 At the end BIST done is set, BIST_FAIL holds one bit per failing macro, and
 IRQ_STATUS[3] is set.
 The datapath stays in reset until the test has ended, whatever CTRL[0]
@@ -314,6 +322,9 @@ Resets
 No port accepts a transfer while the logic behind it is in reset: rx bytes
 are dropped and counted, sb_valid is low, and the SPI shift logic ignores
 spi_sck.
+Refused rx bytes are not framed.
+After every reset that refuses rx bytes, byte assembly restarts at the next
+rx_frame, and the bytes before it count in RX_DROPPED only.
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +340,7 @@ spi_sck.
        restarts. Output resumes with channel 0 of the first new round.
    * - port soft reset (CTRL[1])
      - port_clk logic except the rx counters; both crossing FIFOs are taken
-       down whole; sb_valid is low. After release byte assembly restarts at
-       the next rx_frame and the datapath restarts.
+       down whole; sb_valid is low. After release the datapath restarts.
    * - spi_csn high
      - the SPI shift register and bit counter only
    * - BIST
