@@ -367,7 +367,7 @@ class Port:
             if self.count is not None and not self.dropping and self.count < INSTANT_BYTES:
                 self.frame_errors += 1
                 for channel in range(self.count // RECORD_BYTES, CHANNELS):
-                    self.sink.record(channel, (0, 0, 0, 0), False)
+                    self.sink.record(channel, (0, 0, 0, 0), self.tag and channel == 0)
             self.count = 0
             self.dropping = False
             self.bytes = []

@@ -14,7 +14,7 @@ SLOT = 80
 
 class Case:
     def __init__(self, name, rounds, seed, snr_db, timing, freq, tags=None, monitor=None,
-                 misaligned=(), cut=None, extra=None, renew=False, aligned=False):
+                 misaligned=(), cuts=(), packed=(), extra=None, renew=False, aligned=False):
         self.name = name
         self.rounds = rounds
         self.instants = 4 * rounds + 4
@@ -25,7 +25,8 @@ class Case:
         self.tags = tags if tags is not None else list(range(0, self.instants, SLOT))
         self.monitor = monitor or (lambda slot, channel: False)
         self.misaligned = list(misaligned)
-        self.cut = cut
+        self.cuts = dict(cuts)
+        self.packed = set(packed)
         self.extra = extra
         self.renew = renew
         self.aligned = aligned
@@ -59,9 +60,10 @@ CASES = [
     Case('workload', 72, 101, 20.0, 0.12, 2.0, renew=True),
     Case('noisy', 40, 202, 7.0, 0.3, 6.0),
     Case('slots', 84, 303, 20.0, 0.12, 2.0, monitor=mixed_modes),
-    Case('framing', 40, 404, 20.0, 0.12, 2.0, misaligned=[50], cut=(30, 250), extra=(100, 9), aligned=True),
+    Case('framing', 40, 404, 20.0, 0.12, 2.0, misaligned=[50], cuts=[(30, 250)], extra=(100, 9), aligned=True),
     Case('restart', 31, 505, 20.0, 0.12, 2.0, monitor=lambda slot, channel: channel % 8 == 3),
     Case('overflow', 84, 606, 20.0, 0.12, 2.0, tags=[0, SLOT]),
+    Case('cuts', 40, 707, 20.0, 0.12, 2.0, cuts=[(0, 45), (10, 1), (40, 156), (80, 5)], packed=[41]),
 ]
 
 
@@ -117,15 +119,17 @@ class Scenario:
             for channel in range(hm.CHANNELS):
                 (i_a, q_a), (i_b, q_b) = self.samples[channel]
                 data += wf.record_bytes(int(i_a[n]), int(q_a[n]), int(i_b[n]), int(q_b[n]))
-            if case.cut and n == case.cut[0]:
-                data = data[:case.cut[1]]
+            if n in case.cuts:
+                data = data[:case.cuts[n]]
             if n in tags:
                 if n in case.tags:
                     slot += 1
                 self.modes.append(case.mode_mask(slot))
+            # bit 10 asks the bench to send the instant's bytes back to back
             for k, value in enumerate(data):
                 pulse = 1 if k == 0 and n in tags else 0
-                self.events.append(pulse << 9 | (1 if k == 0 else 0) << 8 | value)
+                packed = 1 if k == 0 and n in case.packed else 0
+                self.events.append(packed << 10 | pulse << 9 | (1 if k == 0 else 0) << 8 | value)
             if case.extra and n == case.extra[0]:
                 for k in range(case.extra[1]):
                     self.events.append((0x5A + 17 * k) & 0xFF)

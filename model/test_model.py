@@ -224,6 +224,29 @@ def test_framing_rules():
     assert [r[0] for r in cut] == list(range(96))
 
 
+def test_cut_instant_tag():
+    sink = Sink()
+    port = hm.Port(sink)
+    for event in instant_events([9], tagged=True, count=3) + instant_events([1, 2, 3, 4, 5, 6]):
+        port.byte(event >> 9, (event >> 8) & 1, event & 0xFF)
+    assert [r[0] for r in sink.records[:96]] == list(range(96))
+    assert all(r[1] == (0, 0, 0, 0) for r in sink.records[:96])
+    assert [r[2] for r in sink.records[:97]] == [True] + [False] * 96
+    assert port.frame_errors == 1
+
+    # a tagged instant cut on its first byte still starts the slot, and the
+    # tags four and eight instants later are accepted
+    events = instant_events([1, 2, 3, 4, 5, 6], tagged=True, count=1)
+    events += instant_events([1, 2, 3, 4, 5, 6]) * 3
+    events += instant_events([1, 2, 3, 4, 5, 6], tagged=True)
+    events += instant_events([7], count=5) + instant_events([1, 2, 3, 4, 5, 6]) * 2
+    events += instant_events([1, 2, 3, 4, 5, 6], tagged=True) + instant_events([1, 2, 3, 4, 5, 6])
+    rx = hm.run_events(events, [0, 0, 0])
+    assert [slot.start for slot in rx.slots] == [0, 4, 8]
+    assert rx.complete_instants == 10
+    assert rx.port.frame_errors == 2 and rx.tag_errors == 0
+
+
 def test_margin_word():
     rx = hm.Receiver()
     st = rx.channels[3]

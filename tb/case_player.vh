@@ -110,6 +110,8 @@
     // player schedule
     int play_period = 1200;
     bit play_packed = 0;
+    int play_odd_offset = 0;
+    bit group_packed = 0;
     bit play_untagged = 0;
     int play_end = 0;
     int play_start = 0;
@@ -126,7 +128,9 @@
 
     // frame bytes start an instant every play_period port_clk cycles. spaced
     // pacing spreads the instant's bytes over the period less 24 cycles, which
-    // keeps a gap for slot_sync ahead of the next frame byte.
+    // keeps a gap for slot_sync ahead of the next frame byte. packed instants
+    // send their bytes on consecutive cycles, odd ones play_odd_offset cycles
+    // into their period, and bit 10 of a frame byte packs its instant alone.
     task automatic schedule_next_byte;
         int k;
         if (play_event >= play_end || player_stop) begin
@@ -140,12 +144,16 @@
             play_count = 1;
             while (play_first + play_count < play_end && !rx_mem[play_first + play_count][8])
                 play_count = play_count + 1;
+            group_packed = play_packed || rx_mem[play_first][10];
         end
         k = play_event - play_first;
-        if (play_packed)
-            play_target = play_start + player_group * play_period + k;
+        play_target = play_start + player_group * play_period;
+        if (!group_packed)
+            play_target = play_target + (k * (play_period - 24)) / play_count;
+        else if (player_group % 2 == 1)
+            play_target = play_target + play_odd_offset + k;
         else
-            play_target = play_start + player_group * play_period + (k * (play_period - 24)) / play_count;
+            play_target = play_target + k;
         if (play_target <= play_last)
             play_target = play_last + 1;
         play_tag = rx_mem[play_event][9] && !play_untagged;

@@ -48,6 +48,8 @@ module horsefly_tb;
 
     localparam int INSTANT_CYCLES = 1200;
     localparam int BACKTOBACK_INSTANT_CYCLES = 1200;
+    localparam int BACKTOBACK_ODD_OFFSET = 624;
+    localparam int INSTANT_BYTES = 576;
     localparam int ERASURE_ROUNDS = 19;
     localparam int FIFO_ROUNDS = 42;
     localparam int BITS_PER_ROUND = 192;
@@ -317,8 +319,12 @@ module horsefly_tb;
         end
     endtask
 
+    // odd instants start 624 cycles into their period, so that each odd
+    // instant and the even one after it arrive as 1,152 consecutive bytes
     task automatic test_backtoback;
+        play_odd_offset = BACKTOBACK_ODD_OFFSET;
         run_case("workload", BACKTOBACK_INSTANT_CYCLES, 1);
+        play_odd_offset = 0;
         expect_clean_counters;
     endtask
 
@@ -366,6 +372,77 @@ module horsefly_tb;
         expect_reg(REG_IRQ_STATUS, 16'hFFFF, 16'h0000, "IRQ_STATUS after clearing bit 0");
         expect_irq(0, "after clearing every status bit");
         expect_reg(REG_IRQ_ENABLE, 16'h000F, 16'h0003, "IRQ_ENABLE");
+
+        test_cut_instants;
+    endtask
+
+    // counters two instants after each cut of the loaded case: one framing
+    // error and the bytes of the partial record more than at the last check
+    task automatic watch_cuts(input [15:0] errors_base, input [15:0] dropped_base);
+        reg [15:0] errors;
+        reg [15:0] dropped;
+        int g;
+        int length;
+        errors = errors_base;
+        dropped = dropped_base;
+        for (g = 0; g + 1 < case_groups; g = g + 1) begin
+            length = group_event[g + 1] - group_event[g];
+            if (length < INSTANT_BYTES) begin
+                while (playing && player_group < g + 3)
+                    #(16 * port_period_ns);
+                if (!playing) begin
+                    bench_error($sformatf("case %s ended before the check of the cut at instant %0d", case_name, g));
+                    return;
+                end
+                expect_reg(REG_FRAME_ERRORS, 16'hFFFF, errors + 16'd1,
+                           $sformatf("FRAME_ERRORS after instant %0d cut at byte %0d", g, length));
+                expect_reg(REG_RX_DROPPED, 16'hFFFF, dropped + length % 6,
+                           $sformatf("RX_DROPPED after instant %0d cut at byte %0d", g, length));
+                spi_read(REG_FRAME_ERRORS, errors);
+                spi_read(REG_RX_DROPPED, dropped);
+            end
+        end
+    endtask
+
+    // datapath reset and release in untagged traffic, then case cuts from its
+    // first tag, which is on a cut instant
+    task automatic test_cut_instants;
+        reg [15:0] errors_base;
+        reg [15:0] dropped_base;
+        phase = "framing, restart in traffic";
+        load_case("cuts");
+        allow_ns(1.5 * (case_groups + 70) * INSTANT_CYCLES * port_period_ns + 2.0e6);
+        stream_ignored = 1;
+        hold_check = 0;
+        player_group = 0;
+        fork
+            play_groups(100, 105, INSTANT_CYCLES, 0, 1);
+            begin
+                while (player_group < 1)
+                    #(16 * port_period_ns);
+                spi_write(REG_CTRL, 16'h0001);
+                while (player_group < 3)
+                    #(16 * port_period_ns);
+                spi_write(REG_CTRL, 16'h0000);
+            end
+        join
+        wait_restart(100);
+        stream_ignored = 0;
+        hold_check = 1;
+        clear_checker;
+        write_modes(0);
+        spi_read(REG_FRAME_ERRORS, errors_base);
+        spi_read(REG_RX_DROPPED, dropped_base);
+
+        phase = "framing, cut instants";
+        playing = 1;
+        fork
+            play_case_now(INSTANT_CYCLES, 0);
+            watch_cuts(errors_base, dropped_base);
+        join
+        finish_stream(INSTANT_CYCLES);
+        expect_reg(REG_FRAME_ERRORS, 16'hFFFF, errors_base + case_frame_errors[15:0], "FRAME_ERRORS after case cuts");
+        expect_reg(REG_STATUS, 16'h00FF, 16'h0080, "STATUS after case cuts");
     endtask
 
     // register access over SPI
@@ -500,12 +577,54 @@ module horsefly_tb;
         wait_restart(100);
     endtask
 
+    // a tag whose frame byte is refused while the ingress FIFO is down goes
+    // with its instant, so the restart must wait for the first tag of the
+    // loaded case. instants from three before its second tag are played, with
+    // CTRL[0] set at the first and BIST, if asked for, started about 600
+    // cycles ahead of the tagged frame byte; untagged instants follow the
+    // release.
+    task automatic lose_refused_tag(input bit bist, output [15:0] errors_base);
+        reg [15:0] status;
+        int tag_instant;
+        tag_instant = tag_group[1];
+        phase = bist ? "bist over a tag" : "datapath reset over a tag";
+        spi_read(REG_FRAME_ERRORS, errors_base);
+        player_group = 0;
+        fork
+            play_groups(tag_instant - 3, tag_instant + 6, INSTANT_CYCLES, 0, 0);
+            begin
+                #(64 * port_period_ns);
+                spi_write(REG_CTRL, 16'h0001);
+                if (bist) begin
+                    // a write frame takes about 70 port_clk cycles
+                    while (player_cycle < play_start + 3 * INSTANT_CYCLES - 670)
+                        #(4 * port_period_ns);
+                    spi_write(REG_CTRL, 16'h0005);
+                    wait_bist_done(status);
+                    if (status[5])
+                        bench_error("STATUS shows BIST fail in the run over a tag");
+                end else begin
+                    while (player_group < 6)
+                        #(16 * port_period_ns);
+                end
+                spi_write(REG_CTRL, 16'h0000);
+            end
+        join
+        expect_reg(REG_STATUS, 16'h008F, 16'h0000, "STATUS after untagged instants past the restart");
+        expect_reg(REG_ROUND_COUNT, 16'hFFFF, 16'h0000, "ROUND_COUNT before the next tag");
+        expect_reg(REG_FRAME_ERRORS, 16'hFFFF, errors_base, "FRAME_ERRORS before the next tag");
+        if (sb_count != 0)
+            bench_error($sformatf("%0d soft bits arrived before the next tag", sb_count));
+        phase = case_name;
+    endtask
+
     // soft reset in mid-traffic, then a restart
     task automatic test_soft_reset(input bit port);
         reg [15:0] value;
         reg [15:0] ctrl_bit;
         reg [15:0] dropped_before;
         reg [15:0] dropped_during;
+        reg [15:0] errors_base;
         ctrl_bit = port ? 16'h0002 : 16'h0001;
         begin_case("workload", INSTANT_CYCLES);
         playing = 1;
@@ -555,10 +674,14 @@ module horsefly_tb;
 
         begin_case("restart", INSTANT_CYCLES);
         quiet = 0;
+        if (!port)
+            lose_refused_tag(0, errors_base);
         hold_check = 1;
         play_case_now(INSTANT_CYCLES, 0);
         finish_stream(INSTANT_CYCLES);
         expect_reg(REG_STATUS, 16'h00FF, 16'h0080, "STATUS after case restart");
+        if (!port)
+            expect_reg(REG_FRAME_ERRORS, 16'hFFFF, errors_base, "FRAME_ERRORS after a tag refused in reset");
     endtask
 
     task automatic wait_bist_done(output [15:0] status);
@@ -577,7 +700,10 @@ module horsefly_tb;
 
     task automatic test_bist;
         reg [15:0] status;
+        reg [15:0] errors_base;
         real started;
+        real bist_span;
+        bit reported;
         allow_ns(2.0e7);
         phase = "bist, refused start";
         wait_restart(100);
@@ -598,7 +724,8 @@ module horsefly_tb;
         spi_write(REG_CTRL, 16'h0005);
         expect_reg(REG_STATUS, 16'h0079, 16'h0009, "STATUS after an accepted start");
         wait_bist_done(status);
-        $display("note: BIST done within %0.1f us", ($realtime - started) / 1000.0);
+        bist_span = $realtime - started;
+        $display("note: BIST done within %0.1f us", bist_span / 1000.0);
         if (status[5])
             bench_error("STATUS shows BIST fail");
         expect_reg(REG_BIST_FAIL, 16'hFFFF, 16'h0000, "BIST_FAIL");
@@ -628,8 +755,34 @@ module horsefly_tb;
         expect_reg(REG_ROUND_COUNT, 16'hFFFF, 16'h0000, "ROUND_COUNT after the restart");
 
         quiet = 0;
-        run_case("restart", INSTANT_CYCLES, 0);
+        begin_case("restart", INSTANT_CYCLES);
+        lose_refused_tag(1, errors_base);
+        play_case_now(INSTANT_CYCLES, 0);
+        finish_stream(INSTANT_CYCLES);
         expect_reg(REG_STATUS, 16'h00FF, 16'h0090, "STATUS after case restart");
+        expect_reg(REG_FRAME_ERRORS, 16'hFFFF, errors_base, "FRAME_ERRORS after a tag refused in BIST");
+
+        // a start in the write that sets CTRL[0] is refused, and the datapath
+        // is held down as by any write of CTRL[0]
+        phase = "bist, start with the write of CTRL[0]";
+        spi_write(REG_IRQ_STATUS, 16'h0008);
+        quiet = 1;
+        spi_write(REG_CTRL, 16'h0005);
+        expect_reg(REG_CTRL, 16'hFFFF, 16'h0001, "CTRL after a start written with CTRL[0]");
+        started = $realtime;
+        reported = 0;
+        while ($realtime - started < 1.5 * bist_span + 5000.0) begin
+            spi_read(REG_STATUS, status);
+            if ((status & 16'h0059) != 16'h0051 && !reported) begin
+                bench_error($sformatf("STATUS %04h after a start written with CTRL[0], expected 0051 under mask 0059", status));
+                reported = 1;
+            end
+        end
+        expect_reg(REG_IRQ_STATUS, 16'h0008, 16'h0000, "IRQ_STATUS[3] after a start written with CTRL[0]");
+        expect_reg(REG_BIST_FAIL, 16'hFFFF, 16'h0000, "BIST_FAIL after a start written with CTRL[0]");
+        spi_write(REG_CTRL, 16'h0000);
+        wait_restart(100);
+        quiet = 0;
     endtask
 
     // stuck-at faults on one macro's read data, planted by tb/macro_models.sv
