@@ -18,7 +18,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 CONFIG = flow/config.mk design.json
 SYNTH_HOOKS = flow/synth_keep.tcl
 FLOORPLAN_HOOKS = flow/pad.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
-PLACE_HOOKS = flow/scan_stitch.tcl
+PLACE_HOOKS = flow/scan_stitch.tcl flow/macro_pin_cells.tcl
 
 # the checks load the database in the flow's own setting
 CHECK_ENV = env DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) RESULTS=$(RESULTS)

@@ -22,8 +22,8 @@ set_output_delay {*}$spi_clock -max [lindex $spi_budget 1] [get_ports spi_miso]
 # scan pins against the clocks of each chain's first and last flops
 set scan_chain_clocks {
     0 core_clk core_clk
-    1 spi_sck  core_clk
-    2 core_clk core_clk
+    1 core_clk core_clk
+    2 spi_sck  core_clk
     3 core_clk core_clk
     4 core_clk core_clk
     5 core_clk core_clk

@@ -822,7 +822,7 @@ SCE to scan_en.
 This is done in the database before the grid is built, because the tool's
 scan_replace crashes on this kit once the grid exists.
 After global placement, ``flow/scan_stitch.tcl`` builds the eight chains
-of revision 1.2, each of ceil(N / 8) flops (708 for N = 5,664):
+of revision 1.2, each of at most ceil(N / 8) flops (723 for N = 5,777):
 
 .. list-table::
    :header-rows: 1
@@ -831,21 +831,21 @@ of revision 1.2, each of ceil(N / 8) flops (708 for N = 5,664):
      - flops
      - order
    * - 6
-     - the lowest 708 port_clk flops
+     - the lowest 723 port_clk flops
      - serpentine over 40 um rows, from the side of the chain's pads
    * - 7
      - the other port_clk flops, then the lowest strip of core_clk flops
      - one serpentine for each segment, a lockup latch between them
    * - 0 to 5
      - the other core_clk flops, cut by height into six strips; the spi_sck
-       flops start the chain of the strip that they sit in (chain 1)
+       flops start the chain of the strip that they sit in (chain 2)
      - as chain 7
 
 Each flop's domain is traced from its clock pin back to a clock pad.
 A synchronizer's first stage is stitched just ahead of its own second stage,
 and the pair is never split, so the first stage feeds nothing but that stage
 and never ends a chain or a segment.
-At a boundary between two domains, an sg13g2_dllrq_1 (``scan_lockup_1`` and
+At a boundary between two domains, an sg13g2_dllrq_1 (``scan_lockup_2`` and
 ``scan_lockup_7``, RESET_B tied high) takes the last flop's Q and the last
 flop's clock net, and drives the next segment's first SCD.
 It is transparent while that clock is low.
@@ -856,8 +856,8 @@ AND gate with scan_en, so scan_out rests low outside shift and needs no
 timing in the other modes.
 The tie cells that held scan_out low in the RTL are removed.
 
-On the final netlist of revision 1.2 (run 11 after two ECO rounds)
-``tests/scan/run.sh`` shifts through all eight chains, 5,664 flops in all,
+On the final netlist of revision 1.2.1 (run 13 after two ECO rounds)
+``tests/scan/run.sh`` shifts through all eight chains, 5,777 flops in all,
 in each of its five skews of the clock pads:
 
 .. list-table::
@@ -867,26 +867,33 @@ in each of its five skews of the clock pads:
      - pads
      - segments in shift order
      - flops
-   * - 0, 2, 3
+   * - 0
      - east
      - core_clk
-     - 708 each
-   * - 1
+     - 721
+   * - 1, 3
      - east
-     - spi_sck 58, core_clk 650
-     - 708
+     - core_clk
+     - 722 each
+   * - 2
+     - east
+     - spi_sck 58, core_clk 664
+     - 722
    * - 4, 5
      - west
      - core_clk
-     - 708 each
+     - 722 each
    * - 6
      - west
      - port_clk
-     - 708
+     - 723
    * - 7
      - west
-     - port_clk 285, core_clk 423
-     - 708
+     - port_clk 270, core_clk 453
+     - 723
+
+Release 1.2 (run 11) had 5,664 flops, 708 in every chain, with the spi_sck
+flops at the start of chain 1.
 
 Revisions 1.0 and 1.1 kept each chain in one domain: chains 0 to 5 held the
 core_clk flops (701 or 702 in 1.0, 768 or 769 in 1.1), chain 6 the 993
@@ -922,10 +929,11 @@ rst_n therefore resets every flop directly in test mode and must be held
 high while patterns shift and capture.
 scan_out is low whenever scan_en is 0.
 
-The longest chain sets the shift length, 708 cycles per pattern, with the
+The longest chain sets the shift length, 723 cycles per pattern, with the
 unload of each pattern overlapped with the load of the next.
-At 25 MHz a pattern takes 28.3 us of shift, plus its capture cycle, against
-993 cycles (39.7 us) in revisions 1.0 and 1.1, 285 cycles or 29% fewer.
+At 25 MHz a pattern takes 28.9 us of shift, plus its capture cycle, against
+993 cycles (39.7 us) in revisions 1.0 and 1.1, 270 cycles or 27% fewer, and
+708 cycles (28.3 us) in release 1.2.
 The three clock pads must be driven from one tester edge. The lockup latches
 hold the two boundaries for any skew between the clock trees well beyond
 that, but the 2 ns at the pads is what the shift timing of the sign-off

@@ -81,9 +81,14 @@ period after the start.
      - byte k of n at k times 1,176 / n cycles after the frame byte
    * - back-to-back
      - 1,200 (4,800 core_clk cycles)
-     - on consecutive cycles from the frame byte
+     - on consecutive cycles from the frame byte, which comes 624 cycles
+       into the period for odd instants in the backtoback run
 
 Spaced pacing leaves 24 idle cycles ahead of each frame byte.
+With the odd instants 624 cycles late, each odd instant and the even one
+after it arrive as 1,152 bytes on consecutive cycles every 2,400 cycles.
+Bit 10 of a frame byte in rx.hex sends that instant alone back-to-back
+within spaced pacing.
 For a tagged byte slot_sync rises at least one cycle after the previous byte
 and nine cycles before the tagged byte, and stays high for three cycles.
 The byte is delayed where the schedule leaves less room.
@@ -149,7 +154,8 @@ Runs
      - Board port input, Restart, Schedule and throughput, Carrier phase
        acquisition
    * - backtoback
-     - case workload, back-to-back at the nominal instant period
+     - case workload, back-to-back at the nominal instant period, odd
+       instants 624 cycles late
      - the stream exactly, the same registers as workload
      - Schedule and throughput
    * - noisy
@@ -169,8 +175,13 @@ Runs
      - RX_DROPPED = 3 and IRQ_STATUS = 0x0002 after the three bytes, the
        stream exactly, FRAME_ERRORS nonzero, RX_DROPPED kept,
        IRQ_STATUS = 0x0003, irq only for enabled bits, a write of 0 changes
-       nothing, each write of 1 clears only its bit
-     - Board port input, Registers, Resets
+       nothing, each write of 1 clears only its bit; then CTRL = 0x0001 and
+       0x0000 in untagged traffic and case cuts (tagged instant 0 cut at
+       byte 45, instant 10 at byte 1, instant 40 at byte 156 with instant
+       41 back-to-back, tagged instant 80 at byte 5), with FRAME_ERRORS one
+       more and RX_DROPPED the partial-record bytes more two instants after
+       each cut, and the stream exactly
+     - Board port input, Registers, Resets, Instants, symbols and rounds
    * - spi
      - SPI frames only
      - the table below
@@ -182,21 +193,31 @@ Runs
      - sb_valid low from 24 cycles after the write until case restart
        starts, STATUS[0] set, RX_DROPPED grows during the reset and by
        exactly one for the byte at release (read in the next frame), ROUND_COUNT 0
-       after the restart, case restart exactly from channel 0 of round 0
+       after the restart; then case restart from three instants before its
+       second tag with CTRL = 0x0001 over that tag, released three instants
+       later, with STATUS[7], ROUND_COUNT and FRAME_ERRORS unchanged and no
+       soft bit until case restart is played from its first tag, and case
+       restart exactly from channel 0 of round 0 with FRAME_ERRORS unchanged
      - Resets, Restart
    * - port_reset
-     - as dp_reset with CTRL = 0x0002
+     - as dp_reset with CTRL = 0x0002, without the reset over a tag
      - as dp_reset with STATUS[1]
      - Resets, Restart
    * - bist
      - BIST start with CTRL[0] clear, then an accepted start, then a start
-       followed at once by CTRL = 0x0000, then case restart
+       followed at once by CTRL = 0x0000, then BIST over the second tag of
+       case restart (started about 600 cycles before the tagged frame byte)
+       and case restart from its first tag, then CTRL = 0x0005 written while
+       CTRL reads 0x0000
      - the refused start sets STATUS[6] only and stays so for 20 us, an
        accepted start clears STATUS[6] and sets STATUS[3] and STATUS[0],
        done with STATUS[5] and BIST_FAIL clear, IRQ_STATUS[3] and irq with
        IRQ_ENABLE[3], CTRL reads 0x0001, STATUS[0] stays set on every poll
        while STATUS[3] is set, sb_valid low throughout, ROUND_COUNT 0 after
-       the restart, case restart exactly
+       the restart, the tag under BIST lost as in dp_reset, case restart
+       exactly; the start written with CTRL[0] is refused (STATUS[6] set,
+       STATUS[3] never set, no BIST done) for 1.5 times the measured BIST
+       time, and CTRL reads 0x0001
      - Registers (BIST), Memories (BIST rule), Resets
    * - bist_fault
      - BIST with bit 45 of u_survivor0's read data stuck at 1, then BIST

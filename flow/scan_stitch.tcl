@@ -1,3 +1,6 @@
+# macro pin drivers first, so that the chains are cut on their final places
+source [file join [file dirname [info script]] macro_pin_cells.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}

@@ -21,7 +21,9 @@ module sram_512x32 (
     wire        macro_men;
 
     // BIST inputs registered beside the macro, so that the controller's
-    // nets across the die have a whole cycle
+    // nets across the die have a whole cycle. keep stops synthesis from
+    // merging the equal copies of the eight wrappers into one set, which
+    // would leave one register driving every macro from far away.
     reg        bist_en_q;
     reg        bist_men_q;
     reg        bist_wen_q;
@@ -29,6 +31,7 @@ module sram_512x32 (
     reg  [8:0] bist_addr_q;
     reg        bist_data_q;
 
+    (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_en_q   <= 1'b0;

@@ -76,7 +76,7 @@ reason = "scan flops and chains are put in by the flow after synthesis; scan_out
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches at the clock-domain boundaries inside scan chains 1 and 7, open while the launching clock is low; they feed only scan inputs"
+reason = "lockup latches at the clock-domain boundaries inside scan chains 2 and 7, open while the launching clock is low; they feed only scan inputs"
 
 [[timing.port]]
 name = "scan_*"
