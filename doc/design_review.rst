@@ -358,3 +358,68 @@ the pads of chains 0 to 3 on the east side and 4 to 7 on the west, about
 +17 ns of hold at fast and +13.8 ns of setup at slow on a boundary with the
 latch and 2 ns of skew, and a hold miss of -1.0 to -3.0 ns at every boundary
 without it.
+
+
+Revision 1.2.1
+--------------
+
+The repair of the board port, the prefilter's schedule, the restart's
+window clear and the BIST start rule was reviewed by one reader against the
+interface and specification sections that define them and the RTL, with
+unit simulations of the prefilter, the board port and the whole chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - rx_frame held high on three bytes makes two instants cut inside
+       channel 0, each completed with 95 zero records (about 384 core_clk
+       cycles together), while 16 records of the next instant arrive, so
+       the ingress FIFO fills at every LANES. With odd instants 624 cycles
+       late, four instants then complete within about 4,600 cycles, and at
+       LANES 3 and 4 the job count reaches 63 and wraps. With four frame
+       bytes records are lost at the full FIFO. Release 1.2 wraps the count
+       too when four instants in a row are cut after whole records.
+     - high
+     - None in this database. The scheduler must stop taking the ingress
+       head while the job queue is near full, so that an excess is lost
+       and counted at the FIFO rather than in the queue.
+     - Open (``integration.rst``, Known weaknesses)
+   * - B2
+     - A misaligned tag on an instant cut inside channel 0's record gives
+       the cut and the ignored tag in one port_clk cycle, and FRAME_ERRORS
+       steps once instead of twice.
+     - low
+     - None in this database. The frame-error counter needs a backlog like
+       RX_DROPPED's.
+     - Open (``integration.rst``, Known weaknesses)
+   * - B3
+     - The unit benches of the prefilter, the scheduler and the BIST
+       controller still connected the removed pf_first and dp_soft ports,
+       so ``tb/unit/front/run.sh`` and ``tb/unit/ports/run.sh`` failed.
+     - low
+     - The benches follow the new ports and check the window clear and
+       the BIST start rule.
+     - ``tb/unit/front/run.sh`` and ``tb/unit/ports/run.sh`` in CI
+
+The reader also worked through, and found to hold: the prefilter against a
+reference model over 3,840 records with 10% zero records, garbage in the
+macros beforehand, and no tracker, random tracker reads in a quarter of the
+cycles, or the tracker's own slot pattern, with the memory equal after the
+clear, after the records and after a clear raised during a record, every
+tracker read correct, no macro read and written in one cycle and no cycle
+with two read words; 16 cycles a record and 2 a zero record; the window
+clear and the detector's init writes ending 512 cycles after init_req; a
+single cut instant followed by an instant on consecutive cycles peaking at
+nine records in the FIFO at LANES 3, 4 and 6; the tag rules, dropped-byte
+counts and phase counts for cuts at channel 0 and after it; and the BIST
+start rule for writes of 0x0005 and 0x0004 from 0x0000 and 0x0001.
+Not worked through: the port soft reset's restart in a system run, a zero
+record lost at a full FIFO, and the timing of the new paths, which the
+sign-off run covers.

@@ -1505,7 +1505,8 @@ round, and the clock slew at the typical corner is 111.5 ps.
 Known weaknesses
 ----------------
 
-Revision 1.2 has the following known weaknesses, those of 1.1 included:
+Revision 1.2.1 has the following known weaknesses, those of 1.1 and 1.2
+included:
 
 .. list-table::
    :header-rows: 1
@@ -1513,6 +1514,22 @@ Revision 1.2 has the following known weaknesses, those of 1.1 included:
    * - weakness
      - figures
      - source
+   * - repeated cut instants
+     - rx_frame held high over three or more bytes cuts an instant inside
+       channel 0's record at every byte after the first, and each cut
+       instant is completed with 96 zero records. Two such instants fill
+       the 16-record ingress FIFO, and with instants arriving early the job
+       count of the scheduler can reach 63 and wrap at LANES 3 and 4, after
+       which the soft-bit stream runs 64 channel-symbols behind until the
+       next restart. With three or more such instants records are lost at
+       the full FIFO. Four instants in a row cut after whole records wrap
+       the count in release 1.2 too. A datapath soft reset recovers.
+     - ``design_review.rst``, B1
+   * - frame errors in one cycle
+     - A misaligned slot tag on an instant that is cut inside channel 0's
+       record steps FRAME_ERRORS by one, not two, because the cut and the
+       ignored tag fall in the same port_clk cycle.
+     - ``design_review.rst``, B2
    * - carrier acquisition targets
      - New subscribers with uniform carrier phases lose 0.36% of their bits
        at 40 dB and 0.32% at 20 dB (target 0.1%), and 1.2% of their bursts

@@ -134,8 +134,12 @@ At the full port rate a record arrives every six port_clk cycles (24
 core_clk cycles), so the prefilter keeps pace with the port and records do
 not accumulate in the ingress FIFO.
 A cut instant is completed with up to 96 zero records in 192 cycles, while
-at most eight records of the next instant can arrive, so 16 records of
-ingress FIFO leave a margin of eight.
+at most eight records of the next instant can arrive.
+The write side sees the reads about four port_clk cycles late, so the
+16-record ingress FIFO holds at most nine records after one cut instant.
+Cut instants in a row, as from rx_frame held high over three or more bytes,
+can fill it and overrun the job queue (``integration.rst``, Known
+weaknesses).
 The read word is registered in the prefilter before the adder, and each
 window macro has its own write-data register, because the three macros lie
 up to 2.4 mm apart in the middle strip (run 05 missed setup by 0.84 ns on

@@ -195,8 +195,9 @@ step clock_fanout {
 
 # register clock pins far from their tree buffer
 # The tree builder hung a few registers on a buffer 370 um away (run 09: word_a[48] of the
-# tracker, 193 ps of clock slew at typical against 150). Each such pin gets a buffer of the
-# tree's size beside it.
+# tracker, 193 ps of clock slew at typical against 150), and a lockup latch on a branch net
+# 725 um away (run 13: scan_lockup_7, 165 ps). Each such pin gets a buffer of the tree's
+# size beside it.
 step clock_leaves {
     set dbu [$block getDbUnitsPerMicron]
     set far 0
@@ -208,11 +209,12 @@ step clock_leaves {
         lassign [$driver getAvgXY] -> x0 y0
         set master [[[$driver getInst] getMaster] getName]
         foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "CLK"} {
+            if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ni {CLK GATE_N}} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[[$inst getMaster] getType] ne "CORE" || ![string match "sg13g2_*df*" [[$inst getMaster] getName]]} {
+            set cell [[$inst getMaster] getName]
+            if {[[$inst getMaster] getType] ne "CORE" || !([string match "sg13g2_*df*" $cell] || [string match "sg13g2_dll*" $cell])} {
                 continue
             }
             lassign [$iterm getAvgXY] -> x y
