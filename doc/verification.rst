@@ -507,6 +507,27 @@ The survivors change no output that a run of this bench can reach:
 In 1.0's draw the same two changes were mutants 18 and 21, and a third
 survivor, the context memory's read enable stuck high, is no longer drawn.
 
+On the RTL of revision 1.2.1 (the sign-off runs of run 13) the tool
+catches 28 of 30 over all modules and 20 of 20 in control logic again.
+Its draw moved with the repair. Survivor 20 is the soft-byte change above,
+and survivor 19 is new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no run catches it
+   * - 19
+     - the prefilter's done pulse (done_q) has no reset
+     - the sequencer clears done_q in every cycle that does not end a
+       record, so a power-up value lasts one cycle after reset, and the
+       scheduler counts done pulses only while running, at least 514
+       cycles later
+   * - 20
+     - the monitor channel's soft byte also loaded outside its cycle
+     - as mutant 19 of revision 1.1
+
 Control mutant 101, the scheduler's mature1 stuck at 0, is caught by the
 overflow run, which it fails with sb_slot set in round 83.
 Mutant 13, a lost reset on bit 14 of the frame-error count's synchronizer,

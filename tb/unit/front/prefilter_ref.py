@@ -13,6 +13,12 @@ except ImportError:
 
 TAPS = (-8, 64, 144, 64, -8)
 CHANNELS = (0, 5, 31, 32, 40, 63, 64, 77, 95)
+INSTANTS = 42
+
+# vector flags above the record fields
+END = 1 << 63
+CLEAR = 1 << 62
+TIMED = 1 << 61
 
 
 def term(h, x):
@@ -31,6 +37,13 @@ def record_bits(i_a, q_a, i_b, q_b):
     for c in (i_a, q_a, i_b, q_b):
         value = (value << 12) | (c & 0xFFF)
     return value
+
+
+def is_zero(a, c):
+    """Zero records: first records after each clear, isolated ones and pairs."""
+    return ((a % 7 == 3 and c in (5, 64)) or (a == 11 and c == 95) or
+            (a == 0 and c == 40) or (a == 23 and c == 95) or
+            (a == 40 and c in (31, 32, 64)) or (a == 41 and c in (0, 95)))
 
 
 class TraceWords:
@@ -55,11 +68,17 @@ def main():
     vectors = []
     expect = []
     first_seen = set()
-    for a in range(40):
+    for a in range(INSTANTS):
+        # instants 0 and 40 to 41 run without tracker reads, to time the records
+        timed = a == 0 or a >= 40
         for c in CHANNELS:
-            if a == 0 or (c == 77 and a == 23):
-                first_seen.discard(c)
-            if (a % 7 == 3 and c in (5, 64)) or (a == 11 and c == 95):
+            flags = TIMED if timed else 0
+            # the window clear at the start and again before instant 23
+            if c == CHANNELS[0] and a in (0, 23):
+                flags |= CLEAR
+                window = {(ch, slot): [0, 0, 0, 0] for ch in range(96) for slot in range(16)}
+                first_seen.clear()
+            if is_zero(a, c):
                 x = (0, 0, 0, 0)
             elif rng.random() < 0.2:
                 x = tuple(rng.choice(extremes) for _ in range(4))
@@ -70,15 +89,16 @@ def main():
             if model:
                 model.channels[c].started = not first
                 model.prefilter(c, a, x)
-            # window order is I_A, Q_A, I_B, Q_B from the low bits
+            # window order is I_A, Q_A, I_B, Q_B from the low bits; the first
+            # record after a clear adds to zero words like any other
             for k, h in enumerate(TAPS):
                 key = (c, (a + k) % 16)
                 terms = [term(h, v) for v in x]
-                if k == 4 or first:
+                if k == 4:
                     window[key] = [t & 0xFFFF for t in terms]
                 else:
                     window[key] = [(w + t) & 0xFFFF for w, t in zip(window[key], terms)]
-            vectors.append((int(first) << 59) | (c << 52) | ((a % 16) << 48) | record_bits(*x))
+            vectors.append(flags | (c << 52) | ((a % 16) << 48) | record_bits(*x))
             for k in range(5):
                 expect.append(word(window[(c, (a + k) % 16)]))
 
@@ -93,15 +113,13 @@ def main():
         # one wrong tap, to see the check fail
         expect[5 * 200 + 2] ^= 1 << 20
 
-    image = ["0" * 17] * (3 * 512)
-    for (c, slot), comps in window.items():
-        address = 512 * (c // 32) + 16 * (c % 32) + slot
-        image[address] = "1%016x" % word(comps)
+    # every word is known after the clear
+    image = ["1%016x" % word(window[(c, slot)]) for c in range(96) for slot in range(16)]
 
-    (out / "pf_vectors.hex").write_text("".join("%016x\n" % v for v in vectors) + "8000000000000000\n")
+    (out / "pf_vectors.hex").write_text("".join("%016x\n" % v for v in vectors) + "%016x\n" % END)
     (out / "pf_expect.hex").write_text("".join("%016x\n" % v for v in expect))
     (out / "pf_image.hex").write_text("\n".join(image) + "\n")
-    print("prefilter_ref: %d records, %d window words" % (len(vectors), len(window)))
+    print("prefilter_ref: %d records, %d window words" % (len(vectors), len(image)))
 
 
 if __name__ == "__main__":

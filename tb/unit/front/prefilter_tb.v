@@ -3,11 +3,12 @@ module prefilter_tb;
 
     reg         clk = 1'b0;
     reg         dp_rst_n = 1'b0;
+    reg         clear_req = 1'b0;
+    wire        clear_done;
     reg         pf_valid = 1'b0;
     wire        pf_ready;
     reg  [6:0]  pf_channel = 7'd0;
     reg  [3:0]  pf_instant = 4'd0;
-    reg         pf_first = 1'b0;
     reg  [47:0] pf_data = 48'd0;
     wire        pf_done;
     reg         trk_win_req = 1'b0;
@@ -26,11 +27,12 @@ module prefilter_tb;
     prefilter dut (
         .clk          (clk),
         .dp_rst_n     (dp_rst_n),
+        .clear_req    (clear_req),
+        .clear_done   (clear_done),
         .pf_valid     (pf_valid),
         .pf_ready     (pf_ready),
         .pf_channel   (pf_channel),
         .pf_instant   (pf_instant),
-        .pf_first     (pf_first),
         .pf_data      (pf_data),
         .pf_done      (pf_done),
         .trk_win_req  (trk_win_req),
@@ -83,14 +85,23 @@ module prefilter_tb;
     integer records = 0;
     integer done_count = 0;
     integer stalls = 0;
+    integer read_waits = 0;
     integer trk_reads = 0;
-    integer busy_cycles = 0;
     integer i;
     integer k;
+    integer n;
     integer seed = 7;
     integer trk_gap = 0;
+    integer cycle = 0;
     reg     sweep = 1'b0;
+    reg     sweep_zero = 1'b0;
+    reg     quiet = 1'b1;
+    reg     timed = 1'b0;
     reg [63:0] word_seen;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
 
     // pipeline of tracker reads for the data check
     reg        trk_d1_valid = 1'b0;
@@ -104,18 +115,31 @@ module prefilter_tb;
     reg [63:0] trk_d1_image;
     reg [63:0] trk_d2_image;
 
+    // garbage in every word before the first clear
     initial begin
-        for (i = 0; i < 1536; i = i + 1) begin
-            shadow_ok[i] = 1'b0;
-        end
         $readmemh("pf_vectors.hex", vectors);
         $readmemh("pf_expect.hex", expect_words);
         $readmemh("pf_image.hex", image);
+        for (i = 0; i < 512; i = i + 1) begin
+            g_window[0].u_window.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] = {$random(seed), $random(seed)};
+            g_window[1].u_window.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] = {$random(seed), $random(seed)};
+            g_window[2].u_window.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] = {$random(seed), $random(seed)};
+            shadow[i]        = g_window[0].u_window.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i];
+            shadow[512 + i]  = g_window[1].u_window.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i];
+            shadow[1024 + i] = g_window[2].u_window.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i];
+        end
+        for (i = 0; i < 1536; i = i + 1) begin
+            shadow_ok[i] = 1'b1;
+        end
     end
 
     // port rules at the macro pins
     always @(posedge clk) begin
         if (dp_rst_n) begin
+            if ((^{pf_ready, pf_done, clear_done, win_men, win_wen, win_ren}) === 1'bx) begin
+                errors = errors + 1;
+                $display("prefilter_tb: unknown handshake or macro enable at %0t", $time);
+            end
             for (k = 0; k < 3; k = k + 1) begin
                 if (trk_win_req && trk_win_bank == k) begin
                     if (!win_men[k] || win_wen[k] || !win_ren[k] || win_addr[9*k+:9] !== trk_win_addr) begin
@@ -128,11 +152,16 @@ module prefilter_tb;
                     shadow_ok[512*k + win_addr[9*k+:9]] = 1'b1;
                 end
             end
-            if (trk_win_req && dut.pf_access && trk_win_bank == dut.bank) begin
+            // the tracker and the prefilter share one read data multiplexer
+            if (win_ren[0] + win_ren[1] + win_ren[2] > 1) begin
+                errors = errors + 1;
+                $display("prefilter_tb: reads on %b in one cycle at %0t", win_ren, $time);
+            end
+            if (trk_win_req && (dut.read_want || dut.write_want) && trk_win_bank == dut.bank) begin
                 stalls = stalls + 1;
             end
-            if (!pf_ready) begin
-                busy_cycles = busy_cycles + 1;
+            if (trk_win_req && dut.read_want && trk_win_bank != dut.bank) begin
+                read_waits = read_waits + 1;
             end
         end
     end
@@ -147,7 +176,7 @@ module prefilter_tb;
             end
             if (sweep && trk_d2_image !== trk_win_data) begin
                 errors = errors + 1;
-                $display("prefilter_tb: final word %0d is %h, expected %h", trk_d2_where, trk_win_data, trk_d2_image);
+                $display("prefilter_tb: swept word %0d is %h, expected %h", trk_d2_where, trk_win_data, trk_d2_image);
             end
         end
         trk_d2_valid  <= trk_d1_valid;
@@ -159,7 +188,7 @@ module prefilter_tb;
         trk_d1_where  <= 512 * trk_win_bank + trk_win_addr;
         trk_d1_expect <= shadow[512 * trk_win_bank + trk_win_addr];
         trk_d1_known  <= shadow_ok[512 * trk_win_bank + trk_win_addr];
-        trk_d1_image  <= image[512 * trk_win_bank + trk_win_addr][63:0];
+        trk_d1_image  <= sweep_zero ? 64'd0 : image[512 * trk_win_bank + trk_win_addr][63:0];
     end
 
     // record check at pf_done
@@ -177,9 +206,162 @@ module prefilter_tb;
         end
     end
 
+    // accesses of each record and of each clear, and their cycles
+    reg        rec_busy = 1'b0;
+    reg [1:0]  rec_bank;
+    reg [4:0]  rec_row;
+    reg [3:0]  rec_instant;
+    reg        rec_zero;
+    reg        rec_timed;
+    integer    rec_start;
+    integer    rec_reads;
+    integer    rec_writes;
+    integer    rec_tap;
+    integer    last_accept = 0;
+    reg        last_timed = 1'b0;
+    reg        last_zero = 1'b0;
+    integer    timed_full = 0;
+    integer    timed_zero = 0;
+    integer    full_cycles = 0;
+    integer    zero_cycles = 0;
+    integer    busy_cycles = 0;
+    integer    busy_records = 0;
+    integer    clear_edges = 0;
+    integer    clear_writes = 0;
+    integer    clear_stalls = 0;
+    integer    clears = 0;
+    integer    clear_stalls_seen = 0;
+    reg        clear_quiet = 1'b0;
+    reg        clear_done_prev = 1'b0;
+    reg        clear_req_prev = 1'b0;
+    reg        pf_hit;
+
+    always @(posedge clk) begin
+        if (dp_rst_n) begin
+            if (pf_done) begin
+                if (!rec_busy || rec_reads != (rec_zero ? 0 : 4) || rec_writes != (rec_zero ? 1 : 5)) begin
+                    errors = errors + 1;
+                    $display("prefilter_tb: record done after %0d reads and %0d writes at %0t", rec_reads, rec_writes, $time);
+                end
+                if (rec_timed && cycle - rec_start != (rec_zero ? 2 : 16)) begin
+                    errors = errors + 1;
+                    $display("prefilter_tb: record done %0d cycles after it was accepted at %0t", cycle - rec_start, $time);
+                end
+                if (!rec_timed) begin
+                    busy_cycles  = busy_cycles + cycle - rec_start;
+                    busy_records = busy_records + 1;
+                end
+                rec_busy = 1'b0;
+            end
+
+            // the clear starts once the record in flight is done
+            if (clear_req && !clear_done && !rec_busy) begin
+                if (clear_edges > 0) begin
+                    if (trk_win_req) begin
+                        clear_stalls = clear_stalls + 1;
+                        if (win_wen != 3'b000) begin
+                            errors = errors + 1;
+                            $display("prefilter_tb: clear writes beside a tracker read at %0t", $time);
+                        end
+                    end else if (win_men != 3'b111 || win_wen != 3'b111 || win_ren != 3'b000 ||
+                                 win_addr !== {3{clear_writes[8:0]}} || win_din !== 192'd0) begin
+                        errors = errors + 1;
+                        $display("prefilter_tb: clear write %0d is men %b wen %b at %h at %0t", clear_writes, win_men, win_wen, win_addr, $time);
+                    end else begin
+                        clear_writes = clear_writes + 1;
+                    end
+                end
+                clear_edges = clear_edges + 1;
+            end else begin
+                for (k = 0; k < 3; k = k + 1) begin
+                    pf_hit = win_men[k] && !(trk_win_req && trk_win_bank == k);
+                    if (pf_hit && (!rec_busy || k != rec_bank)) begin
+                        errors = errors + 1;
+                        $display("prefilter_tb: access to macro %0d outside a record at %0t", k, $time);
+                    end else if (pf_hit && win_wen[k]) begin
+                        rec_tap = (rec_writes == 0) ? 4 : rec_writes - 1;
+                        if (rec_writes >= (rec_zero ? 1 : 5) || (rec_tap != 4 && rec_reads <= rec_tap) ||
+                            win_addr[9*k+:9] !== {rec_row, rec_instant + rec_tap[3:0]} ||
+                            (rec_zero && win_din[64*k+:64] !== 64'd0)) begin
+                            errors = errors + 1;
+                            $display("prefilter_tb: write %0d of a record at %h at %0t", rec_writes, win_addr[9*k+:9], $time);
+                        end
+                        rec_writes = rec_writes + 1;
+                    end else if (pf_hit) begin
+                        if (rec_reads >= (rec_zero ? 0 : 4) || !win_ren[k] ||
+                            win_addr[9*k+:9] !== {rec_row, rec_instant + rec_reads[3:0]}) begin
+                            errors = errors + 1;
+                            $display("prefilter_tb: read %0d of a record at %h at %0t", rec_reads, win_addr[9*k+:9], $time);
+                        end
+                        rec_reads = rec_reads + 1;
+                    end
+                end
+            end
+
+            if (clear_done && !clear_done_prev) begin
+                if (clear_edges == 0 || clear_writes != 512 || clear_edges - 1 != 512 + clear_stalls ||
+                    (clear_quiet && clear_stalls != 0)) begin
+                    errors = errors + 1;
+                    $display("prefilter_tb: clear done after %0d cycles, %0d writes, %0d tracker reads", clear_edges - 1, clear_writes, clear_stalls);
+                end
+                $display("prefilter_tb: clear %0d done in %0d cycles with %0d tracker reads", clears, clear_edges - 1, clear_stalls);
+                clears            = clears + 1;
+                clear_stalls_seen = clear_stalls_seen + clear_stalls;
+                clear_edges       = 0;
+                clear_writes      = 0;
+                clear_stalls      = 0;
+            end
+            if (clear_done && !clear_req && !clear_req_prev) begin
+                errors = errors + 1;
+                $display("prefilter_tb: clear_done without clear_req at %0t", $time);
+            end
+            if (clear_done_prev && !clear_done && clear_req_prev) begin
+                errors = errors + 1;
+                $display("prefilter_tb: clear_done fell while clear_req was high at %0t", $time);
+            end
+            if (pf_ready && clear_req && !clear_done) begin
+                errors = errors + 1;
+                $display("prefilter_tb: ready during the clear at %0t", $time);
+            end
+            clear_done_prev = clear_done;
+            clear_req_prev  = clear_req;
+
+            if (pf_valid && pf_ready) begin
+                // records given back to back without tracker reads
+                if (timed && last_timed) begin
+                    if (cycle - last_accept != (last_zero ? 2 : 16)) begin
+                        errors = errors + 1;
+                        $display("prefilter_tb: record accepted %0d cycles after the last at %0t", cycle - last_accept, $time);
+                    end
+                    if (last_zero) begin
+                        timed_zero  = timed_zero + 1;
+                        zero_cycles = cycle - last_accept;
+                    end else begin
+                        timed_full  = timed_full + 1;
+                        full_cycles = cycle - last_accept;
+                    end
+                end
+                rec_busy    = 1'b1;
+                rec_bank    = pf_channel[6:5];
+                rec_row     = pf_channel[4:0];
+                rec_instant = pf_instant;
+                rec_zero    = (pf_data == 48'd0);
+                rec_timed   = timed;
+                rec_start   = cycle;
+                rec_reads   = 0;
+                rec_writes  = 0;
+                last_accept = cycle;
+                last_timed  = timed;
+                last_zero   = rec_zero;
+            end
+        end
+    end
+
     // tracker traffic during the records: every few cycles, mostly on the busy macro
     always @(posedge clk) begin
-        if (!sweep) begin
+        if (quiet && !sweep) begin
+            trk_win_req <= 1'b0;
+        end else if (!sweep) begin
             if (trk_gap == 0 && dp_rst_n) begin
                 trk_win_req  <= 1'b1;
                 trk_win_bank <= ($random(seed) & 3) == 0 ? ($random(seed) & 1) + 1 : dut.bank;
@@ -197,17 +379,71 @@ module prefilter_tb;
         end
     end
 
+    // every word through the tracker port, against the image or zero
+    task sweep_words;
+        input zero;
+        begin
+            sweep_zero = zero;
+            sweep = 1'b1;
+            trk_win_req <= 1'b0;
+            @(posedge clk);
+            for (n = 0; n < 1536; n = n + 1) begin
+                if (zero || image[n][64]) begin
+                    trk_win_req  <= 1'b1;
+                    trk_win_bank <= n / 512;
+                    trk_win_addr <= n % 512;
+                    @(posedge clk);
+                end
+            end
+            trk_win_req <= 1'b0;
+            repeat (4) @(posedge clk);
+            sweep = 1'b0;
+        end
+    endtask
+
+    // a stuck handshake ends the run
+    initial begin
+        #2000000;
+        $display("prefilter_tb: FAIL (stuck after %0d of %0d records)", done_count, records);
+        $finish;
+    end
+
+    integer hold = 0;
+
     initial begin
         repeat (5) @(posedge clk);
         dp_rst_n <= 1'b1;
         repeat (3) @(posedge clk);
         i = 0;
         while (vectors[i][63] !== 1'b1) begin
+            // tracker reads resume once the timed records are done
+            while (quiet && !vectors[i][61] && done_count < records) begin
+                @(posedge clk);
+            end
+            quiet = vectors[i][61];
+            // a clear starts while the last record may still be in flight
+            if (vectors[i][62]) begin
+                clear_quiet = quiet;
+                clear_req <= 1'b1;
+                @(posedge clk);
+                while (!clear_done) begin
+                    @(posedge clk);
+                end
+                sweep_words(1'b1);
+                // the second clear_req stays high over one instant of records,
+                // as init_req outlasts a finished clear
+                hold = quiet ? 0 : 9;
+            end
+            if (hold == 0) begin
+                clear_req <= 1'b0;
+            end else begin
+                hold = hold - 1;
+            end
             pf_valid   <= 1'b1;
-            pf_first   <= vectors[i][59];
             pf_channel <= vectors[i][58:52];
             pf_instant <= vectors[i][51:48];
             pf_data    <= vectors[i][47:0];
+            timed      <= vectors[i][61];
             @(posedge clk);
             while (!pf_ready) begin
                 @(posedge clk);
@@ -215,31 +451,26 @@ module prefilter_tb;
             pf_valid <= 1'b0;
             records = records + 1;
             i = i + 1;
-            repeat ($random(seed) & 3) @(posedge clk);
+            if (!vectors[i][61]) begin
+                repeat ($random(seed) & 3) @(posedge clk);
+            end
         end
         while (done_count < records) begin
             @(posedge clk);
         end
         repeat (4) @(posedge clk);
 
-        // read back every word through the tracker port
-        sweep = 1'b1;
-        trk_win_req <= 1'b0;
-        @(posedge clk);
-        for (i = 0; i < 1536; i = i + 1) begin
-            if (image[i][64]) begin
-                trk_win_req  <= 1'b1;
-                trk_win_bank <= i / 512;
-                trk_win_addr <= i % 512;
-                @(posedge clk);
-            end
-        end
-        trk_win_req <= 1'b0;
-        repeat (4) @(posedge clk);
+        sweep_words(1'b0);
 
-        $display("FIGURE prefilter_cycles_per_record %0d", busy_cycles / records);
-        $display("prefilter_tb: %0d records, %0d done, %0d checks, %0d tracker reads, %0d stalls", records, done_count, checks, trk_reads, stalls);
-        if (errors == 0 && done_count == records && records > 0 && stalls > 0) begin
+        $display("FIGURE prefilter_cycles_per_record %0d", busy_cycles / busy_records);
+        $display("FIGURE prefilter_record_cycles %0d", full_cycles);
+        $display("FIGURE prefilter_zero_record_cycles %0d", zero_cycles);
+        $display("prefilter_tb: %0d records, %0d done, %0d checks, %0d tracker reads, %0d stalls, %0d read waits",
+                 records, done_count, checks, trk_reads, stalls, read_waits);
+        $display("prefilter_tb: %0d clears with %0d tracker reads, %0d and %0d records timed",
+                 clears, clear_stalls_seen, timed_full, timed_zero);
+        if (errors == 0 && done_count == records && records > 0 && stalls > 0 && read_waits > 0 &&
+            clears == 2 && clear_stalls_seen > 0 && timed_full > 0 && timed_zero > 0) begin
             $display("prefilter_tb: PASS");
         end else begin
             $display("prefilter_tb: FAIL (%0d errors)", errors);

@@ -3,6 +3,8 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${1:-$root/build/front}
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
 here=$root/tb/unit/front
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models="$root/rtl/sram_512x64.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -64,6 +66,7 @@ run_scheduler functional functional PASS
 run_scheduler full_load load PASS +spacing=24
 run_scheduler spread_load load PASS +spacing=50
 run_scheduler three_lanes load PASS +spacing=24 +job_cycles=195
+run_scheduler fast_detector functional PASS +detector_init=200
 run_scheduler bad_reference bad FAIL
 
 echo "front: $passed passed, $failed failed"

@@ -109,17 +109,18 @@ class Bench:
             if a in tags and a % 4 == 0:
                 accepted.append((a, self.mode))
 
+        # the restart clears the window, so instant 0 adds to zero words
         window = {}
         final = {}
         for c, a, x in records:
-            self.pf.append((int(a == 0) << 59) | (c << 52) | ((a % 16) << 48) | pack_record(x))
+            self.pf.append((c << 52) | ((a % 16) << 48) | pack_record(x))
             for k, h in enumerate(TAPS):
                 terms = [(h * v) >> 5 for v in x]
                 key = (c, a + k)
-                if k == 4 or a == 0:
+                if k == 4:
                     window[key] = terms
                 else:
-                    window[key] = [w + t for w, t in zip(window[key], terms)]
+                    window[key] = [w + t for w, t in zip(window.get(key, (0, 0, 0, 0)), terms)]
             final[(c, a)] = window[(c, a)]
 
         starts = [a // 4 for a, _ in accepted]

@@ -1,14 +1,16 @@
 `timescale 1ns/1ps
 module scheduler_tb;
 
-    localparam INIT_CYCLES = 1024;
+    localparam CLEAR_CYCLES = 512;
     localparam QUEUE_DEPTH = 63;
 
     reg          clk = 1'b0;
     reg          dp_rst_n = 1'b0;
     reg          fifo_rd_down = 1'b1;
     reg  [95:0]  channel_mode = 96'd0;
-    reg          init_done = 1'b0;
+    reg          detector_done = 1'b0;
+    wire         init_done;
+    wire         window_cleared;
     wire         fifo_rd_en;
     wire [49:0]  fifo_rd_data;
     wire         fifo_rd_empty;
@@ -16,7 +18,6 @@ module scheduler_tb;
     wire         pf_ready;
     wire [6:0]   pf_channel;
     wire [3:0]   pf_instant;
-    wire         pf_first;
     wire [47:0]  pf_data;
     wire         pf_done;
     wire         init_req;
@@ -61,7 +62,6 @@ module scheduler_tb;
         .pf_ready            (pf_ready),
         .pf_channel          (pf_channel),
         .pf_instant          (pf_instant),
-        .pf_first            (pf_first),
         .pf_data             (pf_data),
         .pf_done             (pf_done),
         .channel_mode        (channel_mode),
@@ -89,11 +89,12 @@ module scheduler_tb;
     prefilter u_prefilter (
         .clk          (clk),
         .dp_rst_n     (dp_rst_n),
+        .clear_req    (init_req),
+        .clear_done   (window_cleared),
         .pf_valid     (pf_valid),
         .pf_ready     (pf_ready),
         .pf_channel   (pf_channel),
         .pf_instant   (pf_instant),
-        .pf_first     (pf_first),
         .pf_data      (pf_data),
         .pf_done      (pf_done),
         .trk_win_req  (trk_win_req),
@@ -141,6 +142,8 @@ module scheduler_tb;
     reg [3:0]  expect_restarts [0:0];
 
     integer job_cycles = 152;
+    integer detector_init = 1024;
+    integer restart_cycles;
     integer period = 4800;
     integer spacing = 24;
     integer cycle = 0;
@@ -189,22 +192,26 @@ module scheduler_tb;
         end
     end
 
-    // detector: initial writes, then one job every job_cycles
+    // detector: restart writes, then one job every job_cycles
     integer init_count = 0;
     integer busy = 0;
 
     assign job_ready = (busy == 0);
 
+    // the restart ends when the detector's writes and the window clear are both done
+    assign init_done = detector_done & window_cleared;
+
     always @(posedge clk) begin
-        init_done <= 1'b0;
         if (restart) begin
             init_count <= 0;
             restarts <= restarts + 1;
-        end else if (init_req && init_count < INIT_CYCLES) begin
+        end else if (init_req && init_count < detector_init) begin
             init_count <= init_count + 1;
-            if (init_count == INIT_CYCLES - 1) begin
-                init_done <= 1'b1;
-            end
+        end
+        if (!init_req || restart) begin
+            detector_done <= 1'b0;
+        end else if (init_count == detector_init - 1) begin
+            detector_done <= 1'b1;
         end
         if (init_busy) begin
             init_cycles <= init_cycles + 1;
@@ -225,10 +232,10 @@ module scheduler_tb;
     // records: prefilter commands in order
     always @(posedge clk) begin
         if (pf_valid && pf_ready) begin
-            if (expect_pf[pf_count][63] === 1'b1 || {pf_first, pf_channel, pf_instant, pf_data} !== expect_pf[pf_count][59:0]) begin
+            if (expect_pf[pf_count][63] === 1'b1 || {pf_channel, pf_instant, pf_data} !== expect_pf[pf_count][58:0]) begin
                 errors = errors + 1;
                 if (errors < 10) begin
-                    $display("scheduler_tb: record %0d is %h, expected %h", pf_count, {pf_first, pf_channel, pf_instant, pf_data}, expect_pf[pf_count][59:0]);
+                    $display("scheduler_tb: record %0d is %h, expected %h", pf_count, {pf_channel, pf_instant, pf_data}, expect_pf[pf_count][58:0]);
                 end
             end
             pf_count = pf_count + 1;
@@ -298,6 +305,7 @@ module scheduler_tb;
 
     // stimulus
     integer    n;
+    integer    waited;
     integer    last_push = -1000000;
     integer    last_frame = -1000000;
     reg [99:0] command;
@@ -318,6 +326,10 @@ module scheduler_tb;
         if ($value$plusargs("spacing=%d", spacing)) begin
             $display("scheduler_tb: record spacing %0d cycles", spacing);
         end
+        if ($value$plusargs("detector_init=%d", detector_init)) begin
+            $display("scheduler_tb: detector restart writes in %0d cycles", detector_init);
+        end
+        restart_cycles = (detector_init > CLEAR_CYCLES) ? detector_init : CLEAR_CYCLES;
 
         repeat (4) @(posedge clk);
         #1;
@@ -356,9 +368,16 @@ module scheduler_tb;
                     end
                 end
                 4'd4: begin
-                    while (init_busy) begin
+                    waited = 0;
+                    while (init_busy && waited < 4 * restart_cycles) begin
                         @(posedge clk);
                         #1;
+                        waited = waited + 1;
+                    end
+                    if (init_busy) begin
+                        errors = errors + 1;
+                        $display("scheduler_tb: restart not done after %0d cycles", waited);
+                        command = 100'd0;
                     end
                 end
                 4'd5: begin
@@ -381,8 +400,10 @@ module scheduler_tb;
                     $display("scheduler_tb: unknown command %h", command);
                 end
             endcase
-            n = n + 1;
-            command = commands[n];
+            if (command != 100'd0) begin
+                n = n + 1;
+                command = commands[n];
+            end
         end
 
         if (expect_pf[pf_count][63] !== 1'b1) begin
@@ -401,7 +422,7 @@ module scheduler_tb;
             errors = errors + 1;
             $display("scheduler_tb: SYMBOL_CYCLES %0d, expected %0d", symbol_cycles, job_cycles);
         end
-        if (synced !== 1'b1 || restarts != expect_restarts[0] || init_cycles < restarts * INIT_CYCLES || init_cycles > restarts * (INIT_CYCLES + 4)) begin
+        if (synced !== 1'b1 || restarts != expect_restarts[0] || init_cycles < restarts * restart_cycles || init_cycles > restarts * (restart_cycles + 4)) begin
             errors = errors + 1;
             $display("scheduler_tb: synced %b, %0d restarts, %0d restart cycles", synced, restarts, init_cycles);
         end
@@ -413,8 +434,8 @@ module scheduler_tb;
         $display("FIGURE queue_max %0d", pending_max);
         $display("scheduler_tb: %0d jobs accepted with more waiting", back_to_back);
         $display("FIGURE channel_symbol_cycles %0d", symbol_cycles);
-        $display("scheduler_tb: %0d records, %0d jobs, %0d window words, %0d restarts, %0d cycles",
-                 pf_count, job_count, word_checks, restarts, cycle);
+        $display("scheduler_tb: %0d records, %0d jobs, %0d window words, %0d restarts in %0d cycles, %0d cycles",
+                 pf_count, job_count, word_checks, restarts, init_cycles, cycle);
         if (errors == 0) begin
             $display("scheduler_tb: PASS");
         end else begin

@@ -2,8 +2,9 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/ports"
+build=${1:-$root/build/ports}
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 cd "$root"
 
 stdcell="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"

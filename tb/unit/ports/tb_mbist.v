@@ -6,6 +6,7 @@ module tb_mbist;
     reg         rst_n = 1'b1;
     reg         start = 1'b0;
     reg         dp_soft = 1'b0;
+    reg         allowed = 1'b0;
 
     wire        core_rst_n;
     wire        port_rst_n;
@@ -50,7 +51,7 @@ module tb_mbist;
         .core_rst_n (core_rst_n),
         .scan_en    (1'b0),
         .start      (start),
-        .dp_soft    (dp_soft),
+        .allowed    (allowed),
         .bist_hold  (bist_hold),
         .busy       (busy),
         .done       (done),
@@ -102,6 +103,11 @@ module tb_mbist;
             );
         end
     endgenerate
+
+    // CTRL[0] as it stood before the write that carries a start
+    always @(posedge clk) begin
+        allowed <= dp_soft;
+    end
 
     integer errors = 0;
     integer inject = 0;
@@ -161,9 +167,11 @@ module tb_mbist;
                 errors = errors + 1;
             end
             repeat (100) @(negedge clk);
+            // a start while busy is ignored, whatever CTRL[0] holds
+            pulse_start;
+            repeat (100) @(negedge clk);
             // the host may clear CTRL[0] while the test runs
             dp_soft = 1'b0;
-            // a second start is ignored
             pulse_start;
             wait (!busy);
             repeat (20) @(negedge clk);
@@ -193,6 +201,20 @@ module tb_mbist;
             $display("ERROR: start without CTRL[0] not refused");
             errors = errors + 1;
         end
+
+        // refused when the write that sets CTRL[0] carries the start
+        @(negedge clk);
+        dp_soft = 1'b1;
+        start   = 1'b1;
+        @(negedge clk);
+        start   = 1'b0;
+        repeat (10) @(negedge clk);
+        if (!refused || busy || done || bist_en || bist_hold || dp_rst_n) begin
+            $display("ERROR: start written with CTRL[0] not refused");
+            errors = errors + 1;
+        end
+        dp_soft = 1'b0;
+        repeat (10) @(negedge clk);
 
         run_test(8'h00, "pass");
 

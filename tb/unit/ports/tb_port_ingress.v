@@ -158,6 +158,15 @@ module tb_port_ingress;
         end
     endtask
 
+    // the zero record of an instant cut inside channel 0's record
+    task expect_hollow;
+        input tag;
+        begin
+            expected[tail % 4096] = {tag, 1'b1, 48'd0};
+            tail = tail + 1;
+        end
+    endtask
+
     // bytes of one instant from byte first to byte last - 1; records written
     // only where told
     task send_bytes;
@@ -230,16 +239,22 @@ module tb_port_ingress;
         send_instant(2, 1'b0);
         check("assembly");
 
-        // rx_frame inside a record cuts the instant
+        // rx_frame inside a record cuts the instant, and a cut inside
+        // channel 0's record leaves a zero record for channel 0
         for (i = 0; i < 2; i = i + 1) begin
             expect_record(3, i, 1'b0);
         end
         send_bytes(3, 0, 15);
         exp_errors  = exp_errors + 1;
         exp_dropped = exp_dropped + 3;
+        expect_hollow(1'b0);
         send_bytes(4, 0, 2);
         exp_errors  = exp_errors + 1;
         exp_dropped = exp_dropped + 2;
+        expect_hollow(1'b0);
+        send_bytes(40, 0, 1);
+        exp_errors  = exp_errors + 1;
+        exp_dropped = exp_dropped + 1;
         send_instant(5, 1'b0);
         check("cut instant");
 
@@ -298,16 +313,48 @@ module tb_port_ingress;
         send_instant(18, 1'b1);
         check("slot tags");
 
-        // a tag bound to an instant whose first record is cut moves on
+        // a tag stays with its instant when channel 0's record is cut
         send_instant(19, 1'b0);
         send_instant(20, 1'b0);
         send_instant(21, 1'b0);
         slot_edge;
+        expect_hollow(1'b1);
         send_bytes(22, 0, 4);
         exp_errors  = exp_errors + 1;
         exp_dropped = exp_dropped + 4;
-        send_instant(23, 1'b1);
-        check("tag after cut");
+        send_instant(23, 1'b0);
+        check("tag with a cut");
+
+        // while the FIFO is down a tag waits for the next frame byte taken,
+        // unless a frame byte is refused after it
+        slot_edge;
+        fifo_wr_down = 1'b1;
+        send_bytes(25, 1, 7);
+        fifo_wr_down = 1'b0;
+        exp_dropped = exp_dropped + 6;
+        send_instant(26, 1'b1);
+        slot_edge;
+        fifo_wr_down = 1'b1;
+        send_bytes(27, 0, 20);
+        fifo_wr_down = 1'b0;
+        exp_dropped = exp_dropped + 20;
+        send_instant(28, 1'b0);
+        slot_edge;
+        send_instant(29, 1'b1);
+        check("tag with a refused byte");
+
+        // a tag is lost with its instant when the FIFO goes down in it
+        slot_edge;
+        send_bytes(30, 0, 3);
+        fifo_wr_down = 1'b1;
+        send_bytes(30, 3, 10);
+        fifo_wr_down = 1'b0;
+        send_bytes(30, 10, 576);
+        exp_dropped = exp_dropped + 576;
+        send_instant(31, 1'b0);
+        slot_edge;
+        send_instant(32, 1'b1);
+        check("tag in fifo down");
 
         // port soft reset: the counters keep counting
         for (i = 0; i < 3; i = i + 1) begin
@@ -323,9 +370,12 @@ module tb_port_ingress;
         send_instant(24, 1'b1);
         check("port soft reset");
 
-        // saturation
+        // saturation; each frame byte cuts the instant of the one before
         gaps = 0;
         for (i = 0; i < 65600; i = i + 1) begin
+            if (i > 0) begin
+                expect_hollow(1'b0);
+            end
             send_byte(8'h00, 1'b1);
         end
         exp_errors  = 65535;

@@ -33,6 +33,7 @@ module tb_spi_regs;
     wire        dp_soft;
     wire        port_soft;
     wire        bist_start;
+    wire        bist_allowed;
     wire [95:0] channel_mode;
     wire        irq;
 
@@ -85,6 +86,7 @@ module tb_spi_regs;
         .dp_soft           (dp_soft),
         .port_soft         (port_soft),
         .bist_start        (bist_start),
+        .bist_allowed      (bist_allowed),
         .channel_mode      (channel_mode),
         .irq               (irq)
     );
@@ -94,12 +96,14 @@ module tb_spi_regs;
     integer starts = 0;
     integer start_width = 0;
     integer widest_start = 0;
+    reg [3:0] start_allowed = 4'd0;
     integer requests = 0;
     reg     toggle_prev = 1'b0;
 
     always @(posedge core_clk) begin
         if (bist_start) begin
             start_width = start_width + 1;
+            start_allowed = {start_allowed[2:0], bist_allowed};
         end else begin
             if (start_width > 0) begin
                 starts = starts + 1;
@@ -273,6 +277,15 @@ module tb_spi_regs;
         expect_read(7'h01, 16'h0003);
         if (dp_soft !== 1'b1 || port_soft !== 1'b1 || starts != 1 || widest_start != 1) begin
             $display("ERROR: CTRL outputs %b %b, %0d start pulses of up to %0d cycles", dp_soft, port_soft, starts, widest_start);
+            errors = errors + 1;
+        end
+
+        // a start is judged by CTRL[0] before its write
+        spi_write(7'h01, 16'h0005);
+        spi_write(7'h01, 16'h0004);
+        spi_write(7'h01, 16'h0004);
+        if (starts != 4 || widest_start != 1 || start_allowed !== 4'b0110) begin
+            $display("ERROR: %0d start pulses allowed %b, expected 4 allowed 0110", starts, start_allowed);
             errors = errors + 1;
         end
         spi_write(7'h01, 16'h0000);
