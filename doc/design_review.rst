@@ -399,6 +399,16 @@ unit simulations of the prefilter, the board port and the whole chip.
      - None in this database. The frame-error counter needs a backlog like
        RX_DROPPED's.
      - Open (``integration.rst``, Known weaknesses)
+   * - B4
+     - CTRL = 0x0004 written while CTRL reads 0x0001 starts BIST, since
+       CTRL[0] was set before the write, but the same write clears CTRL[0]
+       and BIST holds the datapath only from the next cycle, so dp_rst_n
+       is released for one core_clk cycle at the start of the test (seen
+       in a probe of the BIST unit bench).
+     - low
+     - None in this database. The datapath reset must also be held by the
+       accepted start itself.
+     - Open (``integration.rst``, Known weaknesses)
    * - B3
      - The unit benches of the prefilter, the scheduler and the BIST
        controller still connected the removed pf_first and dp_soft ports,

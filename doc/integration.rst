@@ -1530,6 +1530,12 @@ included:
        record steps FRAME_ERRORS by one, not two, because the cut and the
        ignored tag fall in the same port_clk cycle.
      - ``design_review.rst``, B2
+   * - BIST start that clears CTRL[0]
+     - CTRL = 0x0004 written while CTRL reads 0x0001 starts BIST as the
+       rule asks, but releases the datapath reset for one core_clk cycle
+       before BIST holds it. Write 0x0005 to start BIST, as Memory BIST
+       above does.
+     - ``design_review.rst``, B4
    * - carrier acquisition targets
      - New subscribers with uniform carrier phases lose 0.36% of their bits
        at 40 dB and 0.32% at 20 dB (target 0.1%), and 1.2% of their bursts
