@@ -8,6 +8,28 @@ synthesis, floorplan, power grid, scan insertion and placement.
 Pins and timing at the pins are specified in ``interface.rst``, the
 floorplan regions and the modes in ``specification.rst``.
 
+Revision 1.2.1
+--------------
+
+Revision 1.2.1 repairs the board port, the prefilter's schedule and the
+BIST start rule of release 1.2, and is laid out again from synthesis (run
+13, ``runs/run13.rst``). The pins, pads, outline, bonding table, macros,
+clocks and modes are those of 1.2. What a host sees changes as follows:
+
+* bytes may come at the full port rate, instants may meet inside their
+  windows, and an instant cut inside channel 0's record is completed with
+  its own tag (``interface.rst``, Board port input);
+* a slot tag whose frame byte is refused in a reset or during BIST is lost
+  with that instant;
+* CTRL = 0x0005 written while CTRL[0] is clear is refused;
+* the restart takes 512 core_clk cycles (4.4 us) and also clears the window
+  macros.
+
+The scan chains hold 721 to 723 flops, and spi_sck starts chain 2 (Scan
+below). Setup at slow is +0.086 ns and hold at fast +0.101 ns, worst of the
+four modes. The board-port and SPI windows at the pads given for revision
+1.2 below were not measured again on run 13.
+
 Revision 1.2
 ------------
 
@@ -1557,12 +1579,15 @@ included:
        to 3,000 that the plan allowed.
      - ``specification.rst``, RTL freeze
    * - EM at the clock tree's centre
-     - The worst EM row (0.747 of the limit in run 11, 0.829 in 1.1) and the
-       worst static drop lie on the follow-pin at y = 1009.26 um, where
+     - In 1.1 and 1.2 the worst EM row (0.829 and 0.747 of the limit) and
+       the worst static drop lay on the follow-pin at y = 1009.26 um, where
        clusters of the core_clk tree's sg13g2_buf_16 and its dummy loads
-       drain into one strap's via stack. The rows pass. A grid change for
-       that row, or padding between those buffers, is left for later work.
-     - ``runs/run11.rst``, Electromigration
+       drain into one strap's via stack. In run 13 the worst EM row is 0.463
+       of the limit near the east edge, and the worst static drops still
+       lie at the core_clk tree's buffers near y = 1,010 um. The rows pass.
+       A grid change for that row, or padding between those buffers, is
+       left for later work.
+     - ``runs/run11.rst``, Electromigration; ``runs/run13.rst``
    * - scan boundaries in the sign-off
      - The sign-off's crossings check does not search shift mode, and its
        equivalence and gate simulation hold scan_en at 0, so the two lockup

@@ -343,6 +343,10 @@ revision 1.1 (Verilator 5.046, one thread, LANES = 4, a shared machine),
 under the 40 s that the sign-off tool advises.
 The sign-off bench check runs them four at a time with ``-j 4`` and took
 20 to 24 s on the working tree of commit 5f0111d.
+The runs of revision 1.2.1 took 33.8 and 37.3 s one after the other on a
+machine shared with a flow run, and 49 s together in run 13's recorded
+sign-off, so the bench now lies around and above that 40 s. The table below
+is revision 1.1's.
 
 .. list-table::
    :header-rows: 1

@@ -227,7 +227,30 @@ Area is the flow's design area (cells and macros) and its share of the core.
      - 0 router, drc and lvs pass; extra rules pass (863 rules, on run 11's GDS)
      - 799,240 cells (54.51% with macros)
 
+   * - 12 (revision 1.2.1)
+     - ad750ce
+     - 4
+     - synthesis to detailed routing, stopped at pass 14 (381 violations over u_window1's pins)
+     - -0.23 (global route)
+     - -0.86
+     - not read
+     - 0
+     - 381 router
+     - 1,855,464 with macros (54%, flow's figure)
+
+   * - 13 (revision 1.2.1)
+     - 875ca05, ECO step of 33000c8
+     - 4
+     - synthesis to the sealed GDS of variant eco2, whole sign-off run with record: SIGNOFF PASS
+     - +0.086 (sign-off)
+     - 0.000
+     - +0.101
+     - 0
+     - 0 router, drc and lvs pass
+     - 812,982 cells (54.91% with macros)
+
 Records: ``run01.rst``, ``run02.rst``, ``run03.rst``, ``run05.rst``,
 ``run06.rst``, ``run07.rst``, ``run08.rst``, ``closure.rst``, ``release_1_0.rst``,
-``run09.rst``, ``run10.rst``, ``release_1_1.rst``, ``run11.rst``, ``release_1_2.rst``.
+``run09.rst``, ``run10.rst``, ``release_1_1.rst``, ``run11.rst``, ``release_1_2.rst``,
+``run12.rst``, ``run13.rst``.
 Run 04 built clock trees on run 03 and is described in ``run05.rst``.
