@@ -269,6 +269,10 @@ flops) and the tester's pattern length with them (`doc/integration.rst`,
 Scan). Not run on this database: `make views`, `make reports`, the extra
 DRC rules and a release run.
 
+CI (`.ci/run` with an empty HOME, on a fresh clone of edec4eb, whose inputs
+of every CI check equal this database's) passed its 14 checks in 22
+minutes on a machine shared with run 13's sign-off.
+
 To rebuild run 13: clone the repository at commit 33000c8 or later, make
 `build/` an empty folder (or a link to one), and run `make signoff
 RECORD=1` (about 2 h 30 min on 15 cores from synthesis to the sealed GDS
