@@ -49,6 +49,7 @@ module port_ingress (
     reg  [39:0] shift;
     wire        slot_level;
     reg         slot_prev;
+    reg         slot_live;
     reg         armed;
     reg         bound;
     reg         tagged_once;
@@ -56,6 +57,7 @@ module port_ingress (
 
     reg  [2:0]  held;
     reg  [3:0]  backlog;
+    reg  [1:0]  errors_backlog;
     reg  [15:0] errors_gray;
     reg  [15:0] dropped_gray;
 
@@ -100,15 +102,21 @@ module port_ingress (
         .q     (slot_level)
     );
 
+    // The synchronizer is cleared in the reset, so a slot_sync level still
+    // high at the release would look like a rise. slot_prev reads high until
+    // slot_level holds a sample taken after the release, from the third cycle
+    // on, so a rise counts only once slot_sync has been seen low out of reset.
     always @(posedge port_clk or negedge pp_rst_n) begin
         if (!pp_rst_n) begin
+            slot_live   <= 1'b0;
             slot_prev   <= 1'b0;
             armed       <= 1'b0;
             bound       <= 1'b0;
             tagged_once <= 1'b0;
             phase       <= 2'd0;
         end else begin
-            slot_prev <= slot_level;
+            slot_live <= active;
+            slot_prev <= slot_level | ~slot_live;
 
             // a frame byte refused while the FIFO is down takes its tag with it
             if (start | refused) begin
@@ -220,13 +228,21 @@ module port_ingress (
     end
 
     // framing errors
-    wire frame_error = cut | overrun | rejected;
+    // as for dropped bytes, the counter steps by at most one per cycle. A cut
+    // inside channel 0's record and the tag that it rejects come in one
+    // cycle, so errors that meet wait in a backlog of up to three.
+    wire [2:0] errors_due = {1'b0, errors_backlog} + {2'd0, cut | overrun} + {2'd0, rejected};
+    wire [2:0] errors_rest = errors_due - 3'd1;
 
     always @(posedge port_clk or negedge port_rst_n) begin
         if (!port_rst_n) begin
-            errors_gray <= 16'd0;
-        end else if (frame_error & (errors_gray != GRAY_MAX)) begin
-            errors_gray <= to_gray(to_binary(errors_gray) + 16'd1);
+            errors_backlog <= 2'd0;
+            errors_gray    <= 16'd0;
+        end else if (errors_due != 3'd0) begin
+            errors_backlog <= errors_rest[2] ? 2'd3 : errors_rest[1:0];
+            if (errors_gray != GRAY_MAX) begin
+                errors_gray <= to_gray(to_binary(errors_gray) + 16'd1);
+            end
         end
     end
 
