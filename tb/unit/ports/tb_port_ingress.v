@@ -84,13 +84,13 @@ module tb_port_ingress;
         end
     endfunction
 
-    // the counters must cross as Gray code
+    // the counters must cross as Gray code; the chip reset clears them
     reg [15:0] errors_prev = 16'd0;
     reg [15:0] dropped_prev = 16'd0;
 
     always @(posedge port_clk) begin
         #1;
-        if (bits_set(frame_errors_gray ^ errors_prev) > 1 || bits_set(rx_dropped_gray ^ dropped_prev) > 1) begin
+        if (port_rst_n && (bits_set(frame_errors_gray ^ errors_prev) > 1 || bits_set(rx_dropped_gray ^ dropped_prev) > 1)) begin
             $display("ERROR: counter changed in more than one bit at %0t", $time);
             errors = errors + 1;
         end
@@ -193,6 +193,62 @@ module tb_port_ingress;
         end
     endtask
 
+    // an instant whose frame byte is taken at the delay-th rising edge from now
+    task send_instant_at;
+        input integer delay;
+        input integer instant;
+        input         tag;
+        integer c;
+        begin
+            for (c = 0; c < 96; c = c + 1) begin
+                expect_record(instant, c, (c == 0) & tag);
+            end
+            idle(delay - 1);
+            rx_valid = 1'b1;
+            rx_frame = 1'b1;
+            rx_data  = byte_value(instant, 0, 0);
+            send_bytes(instant, 1, 576);
+        end
+    endtask
+
+    // a byte on the next cycle, held until send_byte or drive_byte follows
+    task drive_byte;
+        input [7:0] value;
+        input       frame;
+        begin
+            @(negedge port_clk);
+            rx_valid = 1'b1;
+            rx_frame = frame;
+            rx_data  = value;
+        end
+    endtask
+
+    // the record of the last byte sent leaves before the reset
+    task enter_reset;
+        input chip;
+        begin
+            idle(4);
+            pp_rst_n = 1'b0;
+            if (chip) begin
+                port_rst_n  = 1'b0;
+                exp_errors  = 0;
+                exp_dropped = 0;
+            end
+        end
+    endtask
+
+    // the chip reset releases pp_rst_n a cycle after port_rst_n, as reset_ctrl does
+    task leave_reset;
+        input chip;
+        begin
+            if (chip) begin
+                port_rst_n = 1'b1;
+                idle(1);
+            end
+            pp_rst_n = 1'b1;
+        end
+    endtask
+
     task slot_edge;
         begin
             @(negedge port_clk);
@@ -200,6 +256,20 @@ module tb_port_ingress;
             idle(3);
             slot_sync = 1'b0;
             idle(2);
+        end
+    endtask
+
+    // a port soft reset and an accepted tag, after which a tag on any of
+    // the next three instants is ignored
+    task restart_tags;
+        input integer instant;
+        begin
+            enter_reset(1'b0);
+            idle(4);
+            leave_reset(1'b0);
+            idle(4);
+            slot_edge;
+            send_instant(instant, 1'b1);
         end
     endtask
 
@@ -222,6 +292,11 @@ module tb_port_ingress;
     endtask
 
     integer i;
+    integer chip;
+    integer hold;
+    integer delay;
+    integer rise;
+    integer gap;
 
     initial begin
         if ($value$plusargs("inject=%d", inject)) begin
@@ -369,6 +444,164 @@ module tb_port_ingress;
         slot_edge;
         send_instant(24, 1'b1);
         check("port soft reset");
+
+        // slot_sync high across a release
+        for (chip = 0; chip < 2; chip = chip + 1) begin
+            for (hold = 1; hold < 9; hold = hold * 2) begin
+                for (delay = 1; delay < 7; delay = delay + 1) begin
+                    enter_reset(chip);
+                    idle(2);
+                    slot_sync = 1'b1;
+                    idle(3);
+                    leave_reset(chip);
+                    fork
+                        begin
+                            idle(hold);
+                            slot_sync = 1'b0;
+                        end
+                        send_instant_at(delay, 40 + delay, 1'b0);
+                    join
+                    send_instant(50 + hold, 1'b0);
+                    slot_edge;
+                    send_instant(60 + chip, 1'b1);
+                end
+            end
+            check("slot high over release");
+        end
+
+        for (chip = 0; chip < 2; chip = chip + 1) begin
+            for (rise = 1; rise < 6; rise = rise + 1) begin
+                enter_reset(chip);
+                idle(4);
+                leave_reset(chip);
+                fork
+                    begin
+                        idle(rise - 1);
+                        slot_sync = 1'b1;
+                        idle(4);
+                        slot_sync = 1'b0;
+                    end
+                    send_instant_at(rise + 4, 70 + rise, rise > 1);
+                join
+                send_instant(76, 1'b0);
+            end
+
+            enter_reset(chip);
+            idle(4);
+            leave_reset(chip);
+            fork
+                begin
+                    idle(1);
+                    slot_sync = 1'b1;
+                    idle(4);
+                    slot_sync = 1'b0;
+                end
+                send_instant_at(1, 77, 1'b0);
+            join
+            send_instant(78, 1'b1);
+            check("rise from edge 2 counts");
+        end
+
+        // slot_sync pulse inside a reset
+        for (chip = 0; chip < 2; chip = chip + 1) begin
+            for (gap = 0; gap < 4; gap = gap + 1) begin
+                enter_reset(chip);
+                idle(2);
+                slot_sync = 1'b1;
+                idle(1 + 2 * (gap % 2));
+                slot_sync = 1'b0;
+                idle(gap);
+                leave_reset(chip);
+                send_instant_at(1 + gap, 80 + gap, 1'b0);
+                send_instant(84, 1'b0);
+            end
+            check("slot pulse in reset");
+        end
+
+        // ignored tag with a cut
+        restart_tags(90);
+        for (i = 1; i < 6; i = i + 1) begin
+            slot_edge;
+            expect_hollow(1'b0);
+            send_bytes(90 + i, 0, i);
+            exp_errors  = exp_errors + 2;
+            exp_dropped = exp_dropped + i;
+            send_instant(96, 1'b0);
+            check("ignored tag on a cut");
+        end
+
+        // ignored tags in a row
+        restart_tags(100);
+        for (i = 0; i < 4; i = i + 1) begin
+            slot_edge;
+            expect_hollow(i == 3);
+            send_bytes(101 + i, 0, 2 + i);
+            exp_errors  = exp_errors + 1 + (i < 3);
+            exp_dropped = exp_dropped + 2 + i;
+        end
+        send_instant(105, 1'b0);
+        check("ignored tags in a row");
+
+        // ignored tags among other errors
+        restart_tags(110);
+
+        // cuts on consecutive cycles
+        slot_edge;
+        for (i = 0; i < 4; i = i + 1) begin
+            expect_hollow(1'b0);
+        end
+        for (i = 0; i < 96; i = i + 1) begin
+            expect_record(115, i, 1'b0);
+        end
+        drive_byte(byte_value(111, 0, 0), 1'b1);
+        drive_byte(byte_value(111, 0, 1), 1'b0);
+        for (i = 112; i < 116; i = i + 1) begin
+            drive_byte(byte_value(i, 0, 0), 1'b1);
+        end
+        send_bytes(115, 1, 576);
+        exp_errors  = exp_errors + 5;
+        exp_dropped = exp_dropped + 5;
+
+        // bytes after the 576th
+        for (i = 0; i < 3; i = i + 1) begin
+            send_byte(8'h55, 1'b0);
+        end
+        exp_errors  = exp_errors + 1;
+        exp_dropped = exp_dropped + 3;
+
+        // tag on a whole instant
+        slot_edge;
+        send_instant(116, 1'b0);
+        exp_errors = exp_errors + 1;
+
+        // two cuts, one ignored tag
+        slot_edge;
+        expect_hollow(1'b0);
+        send_bytes(117, 0, 5);
+        for (i = 0; i < 3; i = i + 1) begin
+            expect_record(118, i, 1'b0);
+        end
+        send_bytes(118, 0, 21);
+        send_instant(119, 1'b0);
+        exp_errors  = exp_errors + 3;
+        exp_dropped = exp_dropped + 8;
+
+        // tag cut on the second byte
+        slot_edge;
+        expect_hollow(1'b0);
+        for (i = 0; i < 96; i = i + 1) begin
+            expect_record(121, i, 1'b0);
+        end
+        drive_byte(byte_value(120, 0, 0), 1'b1);
+        drive_byte(byte_value(121, 0, 0), 1'b1);
+        send_bytes(121, 1, 576);
+        exp_errors  = exp_errors + 2;
+        exp_dropped = exp_dropped + 1;
+
+        // aligned tag accepted
+        slot_edge;
+        send_instant(122, 1'b1);
+        check("ignored tags mixed");
 
         // saturation; each frame byte cuts the instant of the one before
         gaps = 0;
