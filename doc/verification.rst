@@ -31,7 +31,8 @@ Testbench
    * - port_clk
      - four core_clk periods (34.72 ns), first edge at 6.11 ns
    * - rst_n
-     - low for the first 300 ns, then high
+     - low for the first 300 ns, then high, with three more pulses in the
+       chip_reset run
    * - spi_sck, spi_csn, spi_mosi
      - SPI host, 100 ns clock only inside frames, frames 300 ns apart
    * - rx_data, rx_valid, rx_frame, slot_sync
@@ -41,7 +42,7 @@ Testbench
    * - scan_in, scan_en
      - 0
    * - test_mode
-     - 0, high around the rst_n pulse of the chip_reset run
+     - 0, high around the 100 ns rst_n pulse of the chip_reset run
 
 The bench is split over three files.
 ``tb/spi_host.vh`` holds the register map, the SPI host and the error
@@ -92,6 +93,10 @@ within spaced pacing.
 For a tagged byte slot_sync rises at least one cycle after the previous byte
 and nine cycles before the tagged byte, and stays high for three cycles.
 The byte is delayed where the schedule leaves less room.
+The player can also raise and drop slot_sync and rst_n at given cycles of
+its own count, outside the schedule.
+The reset runs use this to tag a frame byte of untagged traffic with a long
+slot_sync pulse that spans a reset release.
 
 The modes of the first slot are written after the restart and before the
 first byte.
@@ -178,9 +183,12 @@ Runs
        nothing, each write of 1 clears only its bit; then CTRL = 0x0001 and
        0x0000 in untagged traffic and case cuts (tagged instant 0 cut at
        byte 45, instant 10 at byte 1, instant 40 at byte 156 with instant
-       41 back-to-back, tagged instant 80 at byte 5), with FRAME_ERRORS one
-       more and RX_DROPPED the partial-record bytes more two instants after
-       each cut, and the stream exactly
+       41 back-to-back, tagged instant 80 at byte 5, instant 86 at byte 3
+       with a tag six instants after the one of instant 80), with
+       FRAME_ERRORS one more (two more for instant 86, whose tag is ignored)
+       and RX_DROPPED the partial-record bytes more two instants after each
+       cut, FRAME_ERRORS by the case's count after it, and the stream
+       exactly
      - Board port input, Registers, Resets, Instants, symbols and rounds
    * - spi
      - SPI frames only
@@ -200,9 +208,17 @@ Runs
        restart exactly from channel 0 of round 0 with FRAME_ERRORS unchanged
      - Resets, Restart
    * - port_reset
-     - as dp_reset with CTRL = 0x0002, without the reset over a tag
-     - as dp_reset with STATUS[1]
-     - Resets, Restart
+     - as dp_reset with CTRL = 0x0002, but with another reset over a tag.
+       82 untagged instants of case restart are played, slot_sync rises 80
+       cycles before the frame byte of the third and stays high for 750
+       cycles, and CTRL = 0x0002 is written about two instants before that
+       byte and CTRL = 0x0000 about 200 cycles after it. Case restart is
+       then played from its first tag, 80 instants after the lost one
+     - as dp_reset with STATUS[1]; after the untagged instants STATUS[7]
+       and STATUS[3:0] clear, ROUND_COUNT 0, FRAME_ERRORS unchanged and no
+       soft bit, then case restart exactly from channel 0 of round 0 with
+       FRAME_ERRORS unchanged (its second tag accepted)
+     - Resets, Restart, Board port input, Instants, symbols and rounds
    * - bist
      - BIST start with CTRL[0] clear, then an accepted start, then a start
        followed at once by CTRL = 0x0000, then BIST over the second tag of
@@ -239,10 +255,20 @@ Runs
      - IRQ_ENABLE and MODE0 to MODE5 written, 16,400 frame bytes on
        consecutive port_clk cycles, then core_clk stopped, test_mode high
        and a 100 ns rst_n pulse, core_clk restarted, test_mode low eight
-       port_clk cycles later
+       port_clk cycles later; then the reset over a tag of port_reset with
+       rst_n low from 300 cycles before the tagged frame byte to 200 cycles
+       after it, and the first 84 instants of case restart (20 rounds, its
+       second tag included); then rst_n low again from 300 cycles before a
+       frame byte to three cycles before it, slot_sync rising 80 cycles
+       before that byte and high for 750 cycles, two untagged instants and
+       one tagged instant
      - FRAME_ERRORS = 16,399, IRQ_STATUS[0] and irq before the pulse, every
-       register at its reset value and irq low after the restart
-     - Resets (test mode), Registers
+       register at its reset value and irq low after the restart; after the
+       second pulse as port_reset, with the 20 rounds exactly and
+       FRAME_ERRORS 0; after the third STATUS[7:0] clear, ROUND_COUNT and
+       FRAME_ERRORS 0 and no soft bit two instants on, then STATUS[7] set
+       and FRAME_ERRORS 0 after the tagged instant
+     - Resets (test mode among them), Registers, Board port input, Restart
 
 Memory faults
 ~~~~~~~~~~~~~
@@ -345,8 +371,11 @@ The sign-off bench check runs them four at a time with ``-j 4`` and took
 20 to 24 s on the working tree of commit 5f0111d.
 The runs of revision 1.2.1 took 33.8 and 37.3 s one after the other on a
 machine shared with a flow run, and 49 s together in run 13's recorded
-sign-off, so the bench now lies around and above that 40 s. The table below
-is revision 1.1's.
+sign-off, so the bench now lies around and above that 40 s.
+The resets under a held slot_sync lengthen port_reset from 6.8 to 10.2 ms
+and chip_reset from 0.66 to 7.9 ms of simulated time, which adds about 3.3 s
+one after the other.
+The table below is revision 1.1's.
 
 .. list-table::
    :header-rows: 1

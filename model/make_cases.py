@@ -63,7 +63,8 @@ CASES = [
     Case('framing', 40, 404, 20.0, 0.12, 2.0, misaligned=[50], cuts=[(30, 250)], extra=(100, 9), aligned=True),
     Case('restart', 31, 505, 20.0, 0.12, 2.0, monitor=lambda slot, channel: channel % 8 == 3),
     Case('overflow', 84, 606, 20.0, 0.12, 2.0, tags=[0, SLOT]),
-    Case('cuts', 40, 707, 20.0, 0.12, 2.0, cuts=[(0, 45), (10, 1), (40, 156), (80, 5)], packed=[41]),
+    Case('cuts', 40, 707, 20.0, 0.12, 2.0, misaligned=[86], cuts=[(0, 45), (10, 1), (40, 156), (80, 5), (86, 3)],
+         packed=[41]),
 ]
 
 

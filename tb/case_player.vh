@@ -33,6 +33,12 @@
     bit player_stop = 0;
     real group_start_ns [0:GROUP_DEPTH-1];
 
+    // slot_sync and rst_n levels set at given player cycles, outside the schedule
+    int slot_rise_at = -1;
+    int slot_fall_at = -1;
+    int pin_reset_at = -1;
+    int pin_release_at = -1;
+
     task automatic load_case(input string name);
         string dir;
         int i;
@@ -101,6 +107,18 @@
         $display("case %s: %0d events, %0d instants, %0d tags, %0d rounds", name, rx_events, case_groups, case_tags, case_rounds);
     endtask
 
+    // keeps the first rounds of the loaded case and the 4R + 4 instants that
+    // complete them
+    task automatic trim_case(input int rounds);
+        int i;
+        case_rounds = rounds;
+        case_groups = 4 * rounds + 4;
+        i = 0;
+        while (i < case_tags && tag_group[i] < case_groups)
+            i = i + 1;
+        case_tags = i;
+    endtask
+
     task automatic write_modes(input int slot);
         int k;
         for (k = 0; k < 6; k = k + 1)
@@ -166,6 +184,15 @@
     // far cheaper in Verilator than a process that waits on each edge.
     always @(negedge port_clk) begin
         player_cycle = player_cycle + 1;
+        if (player_cycle == slot_rise_at)
+            slot_sync = 1;
+        if (player_cycle == slot_fall_at)
+            slot_sync = 0;
+        if (player_cycle == pin_reset_at)
+            rst_n = 0;
+        if (player_cycle == pin_release_at)
+            rst_n = 1;
+
         if (player_drove) begin
             rx_valid = 0;
             rx_frame = 0;
@@ -229,6 +256,11 @@
         schedule_next_byte;
         while (player_busy || player_drove)
             #(16 * port_period_ns);
+    endtask
+
+    task automatic wait_player(input int cycle);
+        while (player_cycle < cycle)
+            #(4 * port_period_ns);
     endtask
 
     // the modes of slot i are written about halfway between tag i-1 and tag i,

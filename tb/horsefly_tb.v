@@ -377,15 +377,27 @@ module horsefly_tb;
     endtask
 
     // counters two instants after each cut of the loaded case: one framing
-    // error and the bytes of the partial record more than at the last check
+    // error and the bytes of the partial record more than at the last check.
+    // a cut instant whose tag is ignored counts a second framing error.
     task automatic watch_cuts(input [15:0] errors_base, input [15:0] dropped_base);
         reg [15:0] errors;
         reg [15:0] dropped;
+        reg [15:0] step;
         int g;
         int length;
+        int accepted;
         errors = errors_base;
         dropped = dropped_base;
+        accepted = -1;
         for (g = 0; g + 1 < case_groups; g = g + 1) begin
+            step = 16'd1;
+            if (rx_mem[group_event[g]][9]) begin
+                if (accepted >= 0 && (g - accepted) % 4 != 0)
+                    step = 16'd2;
+                else
+                    accepted = g;
+            end
+
             length = group_event[g + 1] - group_event[g];
             if (length < INSTANT_BYTES) begin
                 while (playing && player_group < g + 3)
@@ -394,8 +406,9 @@ module horsefly_tb;
                     bench_error($sformatf("case %s ended before the check of the cut at instant %0d", case_name, g));
                     return;
                 end
-                expect_reg(REG_FRAME_ERRORS, 16'hFFFF, errors + 16'd1,
-                           $sformatf("FRAME_ERRORS after instant %0d cut at byte %0d", g, length));
+                expect_reg(REG_FRAME_ERRORS, 16'hFFFF, errors + step,
+                           $sformatf("FRAME_ERRORS after instant %0d cut at byte %0d%s", g, length,
+                                     (step == 16'd2) ? " with an ignored tag" : ""));
                 expect_reg(REG_RX_DROPPED, 16'hFFFF, dropped + length % 6,
                            $sformatf("RX_DROPPED after instant %0d cut at byte %0d", g, length));
                 spi_read(REG_FRAME_ERRORS, errors);
@@ -618,6 +631,52 @@ module horsefly_tb;
         phase = case_name;
     endtask
 
+    // slot_sync rises in a reset and is still high when the port leaves it.
+    // that rise tags nothing, so the restart waits for the next real tag, 80
+    // instants after the tag lost in the reset. untagged instants of the
+    // loaded case are played up to it, and the caller then plays the case
+    // from its first tag. the reset is CTRL[1] (set about two instants before
+    // the tagged frame byte) or rst_n (low from 300 cycles before it), and
+    // either ends about 200 cycles after that byte.
+    task automatic reset_under_slot_sync(input bit chip, output [15:0] errors_base);
+        int frame;
+        phase = chip ? "rst_n under slot_sync" : "port reset under slot_sync";
+        if (chip)
+            errors_base = 16'h0000;
+        else
+            spi_read(REG_FRAME_ERRORS, errors_base);
+        player_group = 0;
+        fork
+            play_groups(0, 82, INSTANT_CYCLES, 0, 1);
+            begin
+                #1;
+                frame = play_start + 2 * INSTANT_CYCLES;
+                slot_rise_at = frame - 80;
+                slot_fall_at = frame + 670;
+                if (chip) begin
+                    pin_reset_at = frame - 300;
+                    pin_release_at = frame + 200;
+                    wait_player(pin_release_at + 8);
+                    wait_restart(100);
+                    write_modes(0);
+                end else begin
+                    wait_player(play_start + 64);
+                    spi_write(REG_CTRL, 16'h0002);
+
+                    // a write frame takes about 70 port_clk cycles
+                    wait_player(frame + 130);
+                    spi_write(REG_CTRL, 16'h0000);
+                end
+            end
+        join
+        expect_reg(REG_STATUS, 16'h008F, 16'h0000, "STATUS 79 instants after the tag lost in the reset");
+        expect_reg(REG_ROUND_COUNT, 16'hFFFF, 16'h0000, "ROUND_COUNT before the next tag");
+        expect_reg(REG_FRAME_ERRORS, 16'hFFFF, errors_base, "FRAME_ERRORS before the next tag");
+        if (sb_count != 0)
+            bench_error($sformatf("%0d soft bits arrived before the next tag", sb_count));
+        phase = case_name;
+    endtask
+
     // soft reset in mid-traffic, then a restart
     task automatic test_soft_reset(input bit port);
         reg [15:0] value;
@@ -674,14 +733,15 @@ module horsefly_tb;
 
         begin_case("restart", INSTANT_CYCLES);
         quiet = 0;
-        if (!port)
+        if (port)
+            reset_under_slot_sync(0, errors_base);
+        else
             lose_refused_tag(0, errors_base);
         hold_check = 1;
         play_case_now(INSTANT_CYCLES, 0);
         finish_stream(INSTANT_CYCLES);
         expect_reg(REG_STATUS, 16'h00FF, 16'h0080, "STATUS after case restart");
-        if (!port)
-            expect_reg(REG_FRAME_ERRORS, 16'hFFFF, errors_base, "FRAME_ERRORS after a tag refused in reset");
+        expect_reg(REG_FRAME_ERRORS, 16'hFFFF, errors_base, "FRAME_ERRORS after a tag refused in reset");
     endtask
 
     task automatic wait_bist_done(output [15:0] status);
@@ -900,8 +960,42 @@ module horsefly_tb;
         rx_frame = 0;
     endtask
 
+    // rst_n released three cycles before a tagged frame byte, with slot_sync
+    // risen in the reset and still high. that instant is refused and the rise
+    // tags nothing, so two untagged instants later the chip is still
+    // unsynchronized, and the next tag synchronizes it.
+    task automatic release_before_tag;
+        int frame;
+        phase = "rst_n released before a tag";
+        clear_checker;
+        player_group = 0;
+        fork
+            play_groups(0, 4, INSTANT_CYCLES, 0, 1);
+            begin
+                #1;
+                frame = play_start + INSTANT_CYCLES;
+                pin_reset_at = frame - 300;
+                pin_release_at = frame - 3;
+                slot_rise_at = frame - 80;
+                slot_fall_at = frame + 670;
+            end
+        join
+        wait_restart(100);
+        expect_reg(REG_STATUS, 16'h00FF, 16'h0000, "STATUS two instants after the release");
+        expect_reg(REG_ROUND_COUNT, 16'hFFFF, 16'h0000, "ROUND_COUNT two instants after the release");
+        expect_reg(REG_FRAME_ERRORS, 16'hFFFF, 16'h0000, "FRAME_ERRORS two instants after the release");
+        if (sb_count != 0)
+            bench_error($sformatf("%0d soft bits arrived before the next tag", sb_count));
+
+        phase = "rst_n released before a tag, next tag";
+        play_groups(0, 1, INSTANT_CYCLES, 0, 0);
+        expect_reg(REG_STATUS, 16'h00FF, 16'h0080, "STATUS after the next tag");
+        expect_reg(REG_FRAME_ERRORS, 16'hFFFF, 16'h0000, "FRAME_ERRORS after the next tag");
+    endtask
+
     task automatic test_chip_reset;
         int k;
+        reg [15:0] errors_base;
         allow_ns(3.0e6);
         phase = "chip reset, cut instants";
         wait_restart(100);
@@ -947,6 +1041,19 @@ module horsefly_tb;
             expect_reg(REG_MODE0 + k, 16'hFFFF, 16'h0000, $sformatf("MODE%0d after the reset", k));
         expect_reg(REG_ROUND_COUNT, 16'hFFFF, 16'h0000, "ROUND_COUNT after the reset");
         expect_irq(0, "after the reset");
+
+        // rst_n over a tag in traffic, then case restart up to its first data round
+        load_case("restart");
+        trim_case(ERASURE_ROUNDS + 1);
+        clear_checker;
+        allow_ns(1.5 * (case_groups + 100) * INSTANT_CYCLES * port_period_ns + 2.0e6);
+        reset_under_slot_sync(1, errors_base);
+        play_case_now(INSTANT_CYCLES, 0);
+        finish_stream(INSTANT_CYCLES);
+        expect_reg(REG_STATUS, 16'h00FF, 16'h0080, "STATUS after case restart");
+        expect_reg(REG_FRAME_ERRORS, 16'hFFFF, errors_base, "FRAME_ERRORS after case restart");
+
+        release_before_tag;
     endtask
 
     // main sequence
