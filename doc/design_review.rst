@@ -396,9 +396,9 @@ unit simulations of the prefilter, the board port and the whole chip.
        the cut and the ignored tag in one port_clk cycle, and FRAME_ERRORS
        steps once instead of twice.
      - low
-     - None in this database. The frame-error counter needs a backlog like
-       RX_DROPPED's.
-     - Open (``integration.rst``, Known weaknesses)
+     - The frame-error counter keeps a backlog of up to three errors, as
+       RX_DROPPED does for bytes, and counts them on the following cycles.
+     - framing (instant 86 of case cuts)
    * - B4
      - CTRL = 0x0004 written while CTRL reads 0x0001 starts BIST, since
        CTRL[0] was set before the write, but the same write clears CTRL[0]

@@ -1547,11 +1547,6 @@ included:
        the full FIFO. Four instants in a row cut after whole records wrap
        the count in release 1.2 too. A datapath soft reset recovers.
      - ``design_review.rst``, B1
-   * - frame errors in one cycle
-     - A misaligned slot tag on an instant that is cut inside channel 0's
-       record steps FRAME_ERRORS by one, not two, because the cut and the
-       ignored tag fall in the same port_clk cycle.
-     - ``design_review.rst``, B2
    * - BIST start that clears CTRL[0]
      - CTRL = 0x0004 written while CTRL reads 0x0001 starts BIST as the
        rule asks, but releases the datapath reset for one core_clk cycle

@@ -153,6 +153,11 @@ Its rising edge tags the first instant whose rx_frame byte comes at least
 four port_clk cycles later; it must not rise within the four cycles before
 a frame byte.
 A high time of three port_clk cycles or more is required.
+A rise while rst_n or CTRL[1] holds the port in reset is ignored, even when
+slot_sync is still high at the release.
+The port leaves reset three port_clk edges after rst_n rises or CTRL[1] is
+cleared, and a rise counts only once slot_sync has been sampled low after
+that.
 Slots must be a multiple of four instants long, and at least 20 symbols long
 for the tail of every burst to leave with its own slot's end states.
 
@@ -261,7 +266,8 @@ Every register is reset by rst_n only.
      - FRAME_ERRORS
      - RO
      - 0
-     - framing errors, saturating
+     - framing errors, saturating. Errors that come in one port_clk cycle
+       are counted on consecutive cycles.
    * - 0x06
      - RX_DROPPED
      - RO

@@ -749,9 +749,13 @@ Crossings:
   only;
 * SPI read data, held in a core_clk register until the acknowledge toggle has
   passed a two-flop synchronizer clocked by spi_sck during the dummy byte;
-* slot_sync, a two-flop synchronizer into port_clk;
+* slot_sync, a two-flop synchronizer into port_clk, cleared with the port,
+  whose edge detector reads the previous level as high until the
+  synchronizer holds a sample taken after the release;
 * the port soft reset, a two-flop synchronizer into port_clk;
 * the rx counters, Gray-coded through two-flop synchronizers into core_clk.
+  Each steps by at most one per port_clk cycle, and events that come
+  together wait in a backlog.
 
 Every crossing path is bounded by set_max_delay of one core_clk period.
 
