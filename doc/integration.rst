@@ -844,7 +844,7 @@ SCE to scan_en.
 This is done in the database before the grid is built, because the tool's
 scan_replace crashes on this kit once the grid exists.
 After global placement, ``flow/scan_stitch.tcl`` builds the eight chains
-of revision 1.2, each of at most ceil(N / 8) flops (723 for N = 5,777):
+of revision 1.2, each of at most ceil(N / 8) flops (720 for N = 5,759):
 
 .. list-table::
    :header-rows: 1
@@ -853,7 +853,7 @@ of revision 1.2, each of at most ceil(N / 8) flops (723 for N = 5,777):
      - flops
      - order
    * - 6
-     - the lowest 723 port_clk flops
+     - the lowest 720 port_clk flops
      - serpentine over 40 um rows, from the side of the chain's pads
    * - 7
      - the other port_clk flops, then the lowest strip of core_clk flops
@@ -878,8 +878,8 @@ AND gate with scan_en, so scan_out rests low outside shift and needs no
 timing in the other modes.
 The tie cells that held scan_out low in the RTL are removed.
 
-On the final netlist of revision 1.2.1 (run 13 after two ECO rounds)
-``tests/scan/run.sh`` shifts through all eight chains, 5,777 flops in all,
+On the final netlist of revision 1.2.2 (run 14 after two ECO rounds)
+``tests/scan/run.sh`` shifts through all eight chains, 5,759 flops in all,
 in each of its five skews of the clock pads:
 
 .. list-table::
@@ -892,27 +892,27 @@ in each of its five skews of the clock pads:
    * - 0
      - east
      - core_clk
-     - 721
+     - 719
    * - 1, 3
      - east
      - core_clk
-     - 722 each
+     - 720 each
    * - 2
      - east
-     - spi_sck 58, core_clk 664
-     - 722
+     - spi_sck 58, core_clk 662
+     - 720
    * - 4, 5
      - west
      - core_clk
-     - 722 each
+     - 720 each
    * - 6
      - west
      - port_clk
-     - 723
+     - 720
    * - 7
      - west
-     - port_clk 270, core_clk 453
-     - 723
+     - port_clk 276, core_clk 444
+     - 720
 
 Release 1.2 (run 11) had 5,664 flops, 708 in every chain, with the spi_sck
 flops at the start of chain 1.
@@ -951,10 +951,10 @@ rst_n therefore resets every flop directly in test mode and must be held
 high while patterns shift and capture.
 scan_out is low whenever scan_en is 0.
 
-The longest chain sets the shift length, 723 cycles per pattern, with the
+The longest chain sets the shift length, 720 cycles per pattern, with the
 unload of each pattern overlapped with the load of the next.
-At 25 MHz a pattern takes 28.9 us of shift, plus its capture cycle, against
-993 cycles (39.7 us) in revisions 1.0 and 1.1, 270 cycles or 27% fewer, and
+At 25 MHz a pattern takes 28.8 us of shift, plus its capture cycle, against
+993 cycles (39.7 us) in revisions 1.0 and 1.1, 273 cycles or 27% fewer, and
 708 cycles (28.3 us) in release 1.2.
 The three clock pads must be driven from one tester edge. The lockup latches
 hold the two boundaries for any skew between the clock trees well beyond
