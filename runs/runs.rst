@@ -249,8 +249,19 @@ Area is the flow's design area (cells and macros) and its share of the core.
      - 0 router, drc and lvs pass
      - 812,982 cells (54.91% with macros)
 
+   * - 14 (revision 1.2.2)
+     - 301c57e, crossing entry of a23e283
+     - 4
+     - synthesis to the sealed GDS of variant eco2, whole sign-off run with record: SIGNOFF PASS
+     - +0.077 (sign-off)
+     - 0.000
+     - +0.099
+     - 0
+     - 0 router, drc and lvs pass
+     - 815,177 cells (54.97% with macros)
+
 Records: ``run01.rst``, ``run02.rst``, ``run03.rst``, ``run05.rst``,
 ``run06.rst``, ``run07.rst``, ``run08.rst``, ``closure.rst``, ``release_1_0.rst``,
 ``run09.rst``, ``run10.rst``, ``release_1_1.rst``, ``run11.rst``, ``release_1_2.rst``,
-``run12.rst``, ``run13.rst``.
+``run12.rst``, ``run13.rst``, ``run14.rst``.
 Run 04 built clock trees on run 03 and is described in ``run05.rst``.
