@@ -8,6 +8,26 @@ synthesis, floorplan, power grid, scan insertion and placement.
 Pins and timing at the pins are specified in ``interface.rst``, the
 floorplan regions and the modes in ``specification.rst``.
 
+Revision 1.2.2
+--------------
+
+Revision 1.2.2 repairs two defects of the board port in revision 1.2.1 and
+is laid out again from synthesis (run 14, ``runs/run14.rst``). The pins,
+pads, outline, bonding table, macros, clocks and modes are those of 1.2.
+What a host sees changes as follows:
+
+* a slot_sync rise while rst_n or CTRL[1] holds the port in reset is
+  ignored, even when slot_sync is still high at the release, so the
+  restart waits for the next real tag (``interface.rst``, Board port input);
+* framing errors that meet in one port_clk cycle, such as a cut inside
+  channel 0's record and the misaligned tag that it carries, are each
+  counted in FRAME_ERRORS.
+
+The scan chains hold 719 or 720 flops (Scan below). Setup at slow is
++0.077 ns and hold at fast +0.099 ns, worst of the four modes. The
+board-port and SPI windows at the pads given for revision 1.2 below were
+not measured again on run 14.
+
 Revision 1.2.1
 --------------
 
@@ -1527,8 +1547,8 @@ round, and the clock slew at the typical corner is 111.5 ps.
 Known weaknesses
 ----------------
 
-Revision 1.2.1 has the following known weaknesses, those of 1.1 and 1.2
-included:
+Revision 1.2.2 has the following known weaknesses, those of 1.1, 1.2 and
+1.2.1 included:
 
 .. list-table::
    :header-rows: 1
@@ -1577,9 +1597,10 @@ included:
      - In 1.1 and 1.2 the worst EM row (0.829 and 0.747 of the limit) and
        the worst static drop lay on the follow-pin at y = 1009.26 um, where
        clusters of the core_clk tree's sg13g2_buf_16 and its dummy loads
-       drain into one strap's via stack. In run 13 the worst EM row is 0.463
-       of the limit near the east edge, and the worst static drops still
-       lie at the core_clk tree's buffers near y = 1,010 um. The rows pass.
+       drain into one strap's via stack. In run 13 the worst EM row was
+       0.463 of the limit near the east edge, and in run 14 it is 0.643 on
+       that follow-pin again, with the worst static drops at the core_clk
+       tree's buffers near y = 1,010 um. The rows pass.
        A grid change for that row, or padding between those buffers, is
        left for later work.
      - ``runs/run11.rst``, Electromigration; ``runs/run13.rst``
@@ -1592,11 +1613,10 @@ included:
        the pad skew, not the clock trees.
      - ``runs/run11.rst``
    * - bench time
-     - The twelve bench runs took 47 s together in run 10's sign-off run
-       on a busy machine, against 19 s with the bench check alone and
-       32.7 s in run 09, around the 40 s that the sign-off tool advises,
-       which slows its gate simulation and mutant checks.
-     - ``runs/run10.rst``
+     - The twelve bench runs took 40 s together in run 14's sign-off run,
+       at the 40 s that the sign-off tool advises (49 s in run 13's, 47 s
+       in run 10's), which slows its gate simulation and mutant checks.
+     - ``runs/run14.rst``
    * - hand-off views
      - The Liberty models write the supply pins as plain inputs, and the
        LVS netlist of ``make views`` has not been read by an LVS tool here;

@@ -12,13 +12,15 @@ buffers; 32,100 in release 1.0) and eight SRAM macros,
 flat inside a 64-pad ring, built with OpenROAD-flow-scripts and the Tcl hooks
 in `flow/`.
 
-![The final database of revision 1.2.1 (run 13 after two ECO rounds)](runs/pictures/run13_eco2.png)
+![The final database of revision 1.2.2 (run 14 after two ECO rounds)](runs/pictures/run14_eco2.png)
 
-The head of this repository is **revision 1.2.1**, which repairs five
-defects of release 1.2 at the board port, the prefilter and the BIST start
-(Revision 1.2.1 below). Its database is run 13, laid out from synthesis and
-signed off at commit 33000c8 with SIGNOFF PASS and all ten own checks
-passing; it is not a release.
+The head of this repository is **revision 1.2.2**, which repairs two
+defects of revision 1.2.1 at the board port (Revision 1.2.2 below).
+Revision 1.2.1 repaired five defects of release 1.2 at the board port, the
+prefilter and the BIST start, and its run 13 stays in `runs/run13.rst`.
+The database of 1.2.2 is run 14, laid out from synthesis and signed off at
+commit a23e283 with SIGNOFF PASS and all ten own checks passing; it is not
+a release.
 Three releases stand in this repository, all signed off and released.
 **Release 1.2** is commit fd0b42c (Release 1.2 below): it balances the
 eight scan chains across the three clock domains, 708 flops each with a
@@ -46,32 +48,32 @@ The outline of 1.0 stays: core 2.50 x 1.368 mm, die 3.22 x 2.088 mm
 fills 54.56% of it.
 Every figure below names its release or run; the release 1.1 figures come
 from its release run and equal run 10's, the release 1.2 figures from its
-release run, equal to run 11's, and the revision 1.2.1 figures from run
-13's recorded sign-off (`runs/run13.rst`, `runs/signoff.csv`).
+release run, equal to run 11's, and the revision 1.2.2 figures from run
+14's recorded sign-off (`runs/run14.rst`, `runs/signoff.csv`).
 
-| target | specification | release 1.0 (closure run, d532a26) | release 1.1 (release run of e6f516f, the database of run 10) | release 1.2 (release run of 7069c1e, the database of run 11) | revision 1.2.1 (run 13, 33000c8) |
+| target | specification | release 1.0 (closure run, d532a26) | release 1.1 (release run of e6f516f, the database of run 10) | release 1.2 (release run of 7069c1e, the database of run 11) | revision 1.2.2 (run 14, a23e283) |
 |---|---|---|---|---|---|
-| core_clk | 115.2 MHz (8.68 ns) | setup +0.206 ns at slow_1p08V_125C, worst of the four modes | setup +0.263 ns at slow_1p08V_125C, worst of the four modes | setup +0.213 ns at slow_1p08V_125C, worst of the four modes | setup +0.086 ns at slow_1p08V_125C, worst of the four modes (capture and func) |
-| hold | no negative slack | +0.094 ns at fast_1p32V_m40C | +0.101 ns at fast_1p32V_m40C | +0.100 ns at fast_1p32V_m40C; shift boundaries +18.0 ns | +0.101 ns at fast_1p32V_m40C; shift boundaries +14.8 ns setup, +17.9 ns hold |
+| core_clk | 115.2 MHz (8.68 ns) | setup +0.206 ns at slow_1p08V_125C, worst of the four modes | setup +0.263 ns at slow_1p08V_125C, worst of the four modes | setup +0.213 ns at slow_1p08V_125C, worst of the four modes | setup +0.077 ns at slow_1p08V_125C, worst of the four modes (func, capture and mbist) |
+| hold | no negative slack | +0.094 ns at fast_1p32V_m40C | +0.101 ns at fast_1p32V_m40C | +0.100 ns at fast_1p32V_m40C; shift boundaries +18.0 ns | +0.099 ns at fast_1p32V_m40C; shift boundaries +14.9 ns setup, +17.9 ns hold |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | no pin over |
-| clock slew | at most 150 ps | 111.5 ps at typ_1p20V_25C | 69.4 ps at typ_1p20V_25C | 55.8 ps at typ_1p20V_25C | 60.9 ps at typ_1p20V_25C |
+| clock slew | at most 150 ps | 111.5 ps at typ_1p20V_25C | 69.4 ps at typ_1p20V_25C | 55.8 ps at typ_1p20V_25C | 63.8 ps at typ_1p20V_25C |
 | channel capacity | 96 channels or more | 126 (152 cycles per channel-symbol) | 126 (152 cycles per channel-symbol) | 126 (152 cycles per channel-symbol) | 126 (152 cycles per channel-symbol) |
-| cells | about 32,000; 1.1 about 1,500 to 3,000 more | 32,130 without buffers (41,039 with) at RTL freeze | 36,367 without buffers (46,558 with) at RTL freeze 1.1, 4,237 more | 36,367 without buffers at RTL freeze 1.1, the same netlist | 46,848 at synthesis as the sign-off counts them, 318 more than 1.2's 46,530 |
-| bench | every run passes | 12 of 12 runs, 33.0 s | 12 of 12 runs, 31.8 s in the release run (47 s in run 10's, 19 s alone) | 12 of 12 runs, 31.5 s in run 11 | 12 of 12 runs, 49 s together in the recorded sign-off run |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | 99.5% of lines, 98.2% of branches | 99.5% of lines, 98.2% of branches | 99.4% of lines, 98.0% of branches |
+| cells | about 32,000; 1.1 about 1,500 to 3,000 more | 32,130 without buffers (41,039 with) at RTL freeze | 36,367 without buffers (46,558 with) at RTL freeze 1.1, 4,237 more | 36,367 without buffers at RTL freeze 1.1, the same netlist | 47,405 at synthesis as the sign-off counts them, 557 more than run 13's 46,848 |
+| bench | every run passes | 12 of 12 runs, 33.0 s | 12 of 12 runs, 31.8 s in the release run (47 s in run 10's, 19 s alone) | 12 of 12 runs, 31.5 s in run 11 | 12 of 12 runs, 40 s together in the recorded sign-off run |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | 99.5% of lines, 98.2% of branches | 99.5% of lines, 98.2% of branches | 99.4% of lines, 97.8% of branches |
 | mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 control | 28 of 30, 20 of 20 control; the acquisition's 12 targeted mutants all caught | 28 of 30, 20 of 20 control | 28 of 30, 20 of 20 control |
-| utilization | the outline of 52% at 1.0's RTL freeze, at most 60% | 52.38% routed, cells and macros over the core | 54.56%, +2.56 points from 52% | 54.51%, +2.51 points from 52% | 54.91%, +2.91 points from 52% |
-| insertion delay | at most 3.5 ns per clock pad | core_clk 3.234, port_clk 2.578, spi_sck 1.878 ns | core_clk 3.255, port_clk 2.521, spi_sck 1.852 ns | core_clk 3.287, port_clk 2.556, spi_sck 1.875 ns | core_clk 3.338, port_clk 2.634, spi_sck 1.859 ns |
-| power | workload over four symbol periods | 41.77 mW at typ_1p20V_25C | 44.23 mW at typ_1p20V_25C | 43.42 mW at typ_1p20V_25C | 46.00 mW at typ_1p20V_25C |
-| static IR drop | at most 1.6% | VDD 0.31%, VSS 0.22% | VDD 0.38%, VSS 0.25% | VDD 0.36%, VSS 0.23% | VDD 0.35%, VSS 0.24% |
-| EM at 1.25 x current | under 60% of the DC limit | worst 0.450 of the limit (Metal1) | worst 0.829 of the limit (Metal1) | worst 0.747 of the limit (Metal1) | worst 0.463 of the limit (Metal1) |
+| utilization | the outline of 52% at 1.0's RTL freeze, at most 60% | 52.38% routed, cells and macros over the core | 54.56%, +2.56 points from 52% | 54.51%, +2.51 points from 52% | 54.97%, +2.97 points from 52% |
+| insertion delay | at most 3.5 ns per clock pad | core_clk 3.234, port_clk 2.578, spi_sck 1.878 ns | core_clk 3.255, port_clk 2.521, spi_sck 1.852 ns | core_clk 3.287, port_clk 2.556, spi_sck 1.875 ns | core_clk 3.339, port_clk 2.541, spi_sck 1.867 ns |
+| power | workload over four symbol periods | 41.77 mW at typ_1p20V_25C | 44.23 mW at typ_1p20V_25C | 43.42 mW at typ_1p20V_25C | 44.77 mW at typ_1p20V_25C |
+| static IR drop | at most 1.6% | VDD 0.31%, VSS 0.22% | VDD 0.38%, VSS 0.25% | VDD 0.36%, VSS 0.23% | VDD 0.32%, VSS 0.22% |
+| EM at 1.25 x current | under 60% of the DC limit | worst 0.450 of the limit (Metal1) | worst 0.829 of the limit (Metal1) | worst 0.747 of the limit (Metal1) | worst 0.643 of the limit (Metal1) |
 | DRC, main rules | clean | pass on the sealed and filled GDS | pass on the sealed and filled GDS | pass on the sealed and filled GDS | pass on the sealed and filled GDS |
 | DRC, extra rules | clean | pass, 863 rules, 0 markers outside the kit's black boxes (`make drc-extra`) | pass, 863 rules, 0 markers outside the kit's black boxes (the configuration of `make drc-extra` on the release GDS) | pass, 863 rules, 0 markers outside the kit's black boxes (`make drc-extra` on run 11's GDS, equal to the release GDS but for dates) | not run on this GDS |
 | LVS | clean | pass | pass | pass | pass |
 | gate simulation | every run on both netlists | 24 of 24 items | 24 of 24 items | 24 of 24 items | 24 of 24 items |
 | equivalence, crossings | proved, listed | pass | pass | pass (crossings do not search shift mode) | pass (crossings do not search shift mode) |
-| scan | eight chains shift | all eight, 5,258 flops | all eight, 5,664 flops (chain 6: 993) | all eight, 5,664 flops, 708 per chain, five pad skews; a netlist without its lockup latches fails | all eight, 5,777 flops, 721 to 723 per chain, five pad skews; a netlist without its lockup latches fails |
-| layers | signal and clock nets on Metal1 to TopMetal1, TopMetal2 supply only | pass | pass, 49,482 routed signal and clock nets | pass | pass, 49,659 routed signal and clock nets |
+| scan | eight chains shift | all eight, 5,258 flops | all eight, 5,664 flops (chain 6: 993) | all eight, 5,664 flops, 708 per chain, five pad skews; a netlist without its lockup latches fails | all eight, 5,759 flops, 719 or 720 per chain, five pad skews; a netlist without its lockup latches fails |
+| layers | signal and clock nets on Metal1 to TopMetal1, TopMetal2 supply only | pass | pass, 49,482 routed signal and clock nets | pass | pass, 50,070 routed signal and clock nets |
 | die area | at most 6,723,360 um2 | 6,723,360 um2 | 6,723,360 um2 | 6,723,360 um2 | 6,723,360 um2 |
 | bit errors, new subscribers, uniform phases, 20 dB | at most 0.1% (1.1) | 11.8% | 0.32% (missed) | 0.32% (missed), the same RTL | as 1.2, the filter's function unchanged |
 | bursts over 10% wrong, 20 dB | at most 1 in 200 (1.1) | 43.1% | 1.2% (missed) | 1.2% (missed), the same RTL | as 1.2 |
@@ -83,6 +85,44 @@ The performance rows come from `python3 model/study.py` on 80-symbol slots,
 `doc/model.rst` (Acquisition study) and `runs/study/`.
 
 ## Status
+
+Revision 1.2.2 (slot tag across a port reset, frame errors in one cycle),
+closed: two defects of revision 1.2.1, each with bench checks that fail on
+1.2.1's RTL and pass on the repair (`doc/verification.rst`, Runs). A
+slot_sync level still high when rst_n or CTRL[1] released the port tagged
+the first instant taken after the release, one instant off the slot
+boundary (port_reset and chip_reset, with resets released under a held
+slot_sync); now a rise counts only once slot_sync has been sampled low out
+of reset (`doc/interface.rst`, Board port input). A misaligned tag on an
+instant cut inside channel 0's record counted one framing error, not two
+(framing, instant 86 of case cuts); the frame-error counter now keeps a
+backlog as RX_DROPPED does (`doc/design_review.rst`, B2). The port unit
+bench covers both too. The other synchronized signals that feed a change
+detector (the SPI request toggle, the rx counters' parities) are cleared in
+the same reset as their sources, as read in the RTL. The figures stated before still hold: 152
+cycles per channel-symbol and a capacity of 126 at LANES 4 (195 and 110
+cycles at LANES 3 and 6 in `tests/lanes`), 16 and 2 prefilter cycles a
+record and zero record, and the restart's 512 cycles, all checked by the
+bench and unit benches. Run 14 is signed off with SIGNOFF PASS and all ten
+own checks (`runs/run14.rst`) after the crossing list took the name that
+synthesis now keeps for the ingress FIFO's top pointer bit. Every ECO step
+of `flow/eco.tcl` runs on this database, so no ECO script or patch is left
+outside the build.
+
+Revision 1.2.2, open (`doc/design_review.rst`, B1 and B4;
+`doc/integration.rst`, Known weaknesses):
+- rx_frame held high over three or more bytes cuts an instant at each byte,
+  and the zero completions fill the ingress FIFO and can wrap the
+  scheduler's job count, so the soft-bit stream runs behind until the next
+  restart; the scheduler needs back-pressure on the ingress for this.
+- CTRL = 0x0004 written over 0x0001 starts BIST but releases the datapath
+  reset for one core_clk cycle first.
+- Setup margin at slow is +0.077 ns, against +0.213 ns in release 1.2;
+  the limit is met, and the worst paths are listed in `runs/run14.rst`.
+- The worst EM row is back on the Metal1 follow-pin at y = 1,009 um (0.643
+  of the limit; it passes).
+- The kit's extra DRC rules, `make views` and `make reports` were not run
+  on run 14's database.
 
 Revision 1.2.1 (board-port repair), closed: five defects of release 1.2,
 each with a bench check that fails on 1.2's RTL and passes on the repair
@@ -102,24 +142,8 @@ crossed u_window1 to its pins (`runs/run12.rst`); each SRAM wrapper now
 keeps its own BIST registers and `flow/macro_pin_cells.tcl` places macro
 pin drivers beside their pins. Run 13 is signed off with SIGNOFF PASS and
 all ten own checks, after an ECO step that buffers a far lockup latch
-clock pin (`runs/run13.rst`). Every ECO step of `flow/eco.tcl` runs on
-this database, so no earlier ECO script or patch is left outside the
-build.
-
-Revision 1.2.1, open (`doc/design_review.rst`, B1, B2 and B4;
-`doc/integration.rst`, Known weaknesses):
-- rx_frame held high over three or more bytes cuts an instant at each byte,
-  and the zero completions fill the ingress FIFO and can wrap the
-  scheduler's job count, so the soft-bit stream runs behind until the next
-  restart; the scheduler needs back-pressure on the ingress for this.
-- A misaligned tag on an instant cut inside channel 0's record counts one
-  framing error instead of two.
-- CTRL = 0x0004 written over 0x0001 starts BIST but releases the datapath
-  reset for one core_clk cycle first.
-- Setup margin at slow is +0.086 ns, against +0.213 ns in release 1.2;
-  the limit is met, and the worst path is in the ECO rounds' report of
-  `runs/run13.rst`.
-- The kit's extra DRC rules were not run on run 13's GDS.
+clock pin (`runs/run13.rst`). Its open items are carried into revision
+1.2.2's above, where the frame-error count is closed.
 
 Revision 1.2 (balanced scan chains), closed: the specification's scan
 section with the chain rule, the lockup latch and the 2 ns tester skew; the
@@ -200,7 +224,7 @@ kit's extra DRC rules on the final GDS, clean (`runs/closure.rst`); release
 same database (`runs/release_1_0.rst`).
 
 Open in the sign-off: nothing (there is no `signoff/pending`), for releases
-1.0, 1.1 and 1.2 and for revision 1.2.1 (run 13).
+1.0, 1.1 and 1.2 and for revisions 1.2.1 (run 13) and 1.2.2 (run 14).
 The known weaknesses below stay.
 
 The specification's layer rule (signal and clock nets on Metal1 to Metal5
@@ -216,7 +240,7 @@ closure run's GDS and on release 1.1's (863 rules, clean on both).
 The DRC rows above say which rule set each figure comes from.
 
 Known weaknesses (`doc/integration.rst`, Known weaknesses):
-- Revision 1.2.1: the three open items above.
+- Revision 1.2.2: the open items above.
 - Carrier acquisition (revision 1.1): the missed targets and the cost for
   aligned and locked starts above.
 - In releases 1.0 and 1.1 scan chain 6 (port_clk) holds 993 flops, so a
@@ -226,11 +250,12 @@ Known weaknesses (`doc/integration.rst`, Known weaknesses):
 - The worst EM row of 1.1 and 1.2 (0.829 and 0.747 of the limit) and the
   worst static drop lay where clusters of the core_clk tree's
   sg13g2_buf_16 and dummy loads sit on one follow-pin. In run 13 the worst
-  EM row is 0.463 near the east edge, and the worst drops still lie at the
-  core_clk tree's buffers near y = 1,010 um; the grid change stays later
-  work.
-- The bench's twelve runs took 49 s together in run 13's sign-off, above
-  the 40 s that the tool advises.
+  EM row was 0.463 near the east edge; in run 14 it is 0.643 on that
+  follow-pin again, and the worst drops lie at the core_clk tree's buffers
+  near y = 1,010 um. The grid change stays later work.
+- The bench's twelve runs took 40 s together in run 14's sign-off (49 s in
+  run 13's), at the 40 s that the tool advises; the resets under a held
+  slot_sync added about 3 s.
 - The power-grid sizing current of the specification (100 mA) lies above the
   measured 34.7 mA per rail; the EM check uses the measured ir currents, as
   the requirement states.
@@ -243,6 +268,43 @@ Known weaknesses (`doc/integration.rst`, Known weaknesses):
 - The Liberty views write the supply pins as plain inputs, and the LVS
   netlist of `make views` has not been read by an LVS tool here (the
   sign-off's lvs stands).
+
+## Revision 1.2.2
+
+Revision 1.2.2 is the RTL of commit 301c57e, laid out once from synthesis
+as run 14 (00:05 to 01:47 UTC on 15 cores, four flow threads, without a
+stop) and signed off with `make signoff RECORD=1` in a checkout of commit
+a23e283 (02:20 to 02:46), whose `runs/signoff.csv` the repository holds.
+The first recorded sign-off of the same database, at commit 94d359a, failed
+crossings alone on a name in the crossing list (`runs/run14.rst`).
+The sign-off's lock check ran in the main checkout (`signoff lock`: LOCK
+PASS), since the run's own checkout had no lock to compare.
+
+| target | run 14 |
+|---|---|
+| sign-off | SIGNOFF PASS at horsefly_rx, 28 checks, the record written |
+| own checks | 10 of 10 pass |
+| scan | eight chains of 719 or 720 flops (bound 727), 720 shift cycles per pattern load (28.8 us at 25 MHz), lockup latches in chains 2 (spi_sck to core_clk) and 7 (port_clk to core_clk) |
+| setup / hold | +0.077 ns at slow_1p08V_125C / +0.099 ns at fast_1p32V_m40C, worst of the four modes; shift boundaries +14.9 ns / +17.9 ns |
+| power, IR, EM | 44.77 mW; VDD 0.324%, VSS 0.221%; worst 0.643 of the EM limit |
+| DRC, LVS, gate simulation | pass, pass, 24 of 24 items |
+
+For chip integration the pins, pads, outline and bonding table stay as
+1.2's. A host sees two changes (`doc/integration.rst`, Revision 1.2.2): a
+slot_sync rise while the port is held in reset is ignored, and framing
+errors that meet in one port_clk cycle are all counted. The scan chains
+hold 719 or 720 flops, and a pattern load takes 720 shift cycles. Not run
+on this database: `make views`, `make reports`, the extra DRC rules and a
+release run.
+
+CI (`.ci/run` with an empty HOME, on a fresh clone of a23e283, whose inputs
+of every CI check equal this database's) passed its 14 checks in 16
+minutes (02:47 to 03:03), beside no other run.
+
+To rebuild run 14: clone the repository at commit a23e283 or later, make
+`build/` an empty folder (or a link to one), and run `make signoff
+RECORD=1` (about 2 h 10 min on 15 cores from synthesis to the sealed GDS
+and the sign-off, by run 14's stage times).
 
 ## Revision 1.2.1
 
@@ -273,7 +335,8 @@ CI (`.ci/run` with an empty HOME, on a fresh clone of edec4eb, whose inputs
 of every CI check equal this database's) passed its 14 checks in 22
 minutes on a machine shared with run 13's sign-off.
 
-To rebuild run 13: clone the repository at commit 33000c8 or later, make
+To rebuild run 13: clone the repository at commit 33000c8 (the RTL and
+flow inputs stay the same up to 574f436), make
 `build/` an empty folder (or a link to one), and run `make signoff
 RECORD=1` (about 2 h 30 min on 15 cores from synthesis to the sealed GDS
 and the sign-off, by run 13's stage times without its two stops).
