@@ -23,10 +23,19 @@ module spi_target (
     reg  [6:0]  address;
     reg  [15:0] wdata;
 
+    reg         frame_clocked;
+
     wire        ack_seen;
 
     // frame reset: spi_csn high clears the shift logic without a synchronizer
     wire frame_rst_n = test_mode ? rst_n : (rst_n & ~spi_csn);
+
+    // frame_clocked records a rising spi_sck edge since spi_csn fell, and only
+    // spi_csn high clears it. rst_n inside a frame that spi_sck has already
+    // clocked leaves bit_count at 0 with frame_clocked set, and the shift logic
+    // then ignores the rest of the frame until spi_csn rises.
+    wire csn_rst_n   = test_mode ? rst_n : ~spi_csn;
+    wire frame_cut   = frame_clocked & (bit_count == 6'd0);
 
     wire command_done = (bit_count == 6'd7);
     wire dummy_done   = (bit_count == 6'd15);
@@ -44,6 +53,14 @@ module spi_target (
         .q     (ack_seen)
     );
 
+    always @(posedge spi_sck or negedge csn_rst_n) begin
+        if (!csn_rst_n) begin
+            frame_clocked <= 1'b0;
+        end else begin
+            frame_clocked <= 1'b1;
+        end
+    end
+
     // shift logic
     always @(posedge spi_sck or negedge frame_rst_n) begin
         if (!frame_rst_n) begin
@@ -51,7 +68,7 @@ module spi_target (
             shift     <= 16'd0;
             command   <= 8'd0;
             miso_out  <= 1'b0;
-        end else begin
+        end else if (!frame_cut) begin
             if (bit_count != 6'd32) begin
                 bit_count <= bit_count + 6'd1;
             end
