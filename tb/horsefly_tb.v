@@ -993,6 +993,25 @@ module horsefly_tb;
         expect_reg(REG_FRAME_ERRORS, 16'hFFFF, 16'h0000, "FRAME_ERRORS after the next tag");
     endtask
 
+    // every register at its reset value, with the datapath restarted
+    task automatic expect_reset_registers(input string when);
+        int k;
+        expect_reg(REG_ID, 16'hFFFF, 16'h4852, {"ID ", when});
+        expect_reg(REG_CTRL, 16'hFFFF, 16'h0000, {"CTRL ", when});
+        expect_reg(REG_STATUS, 16'hFFFF, 16'h0000, {"STATUS ", when});
+        expect_reg(REG_IRQ_STATUS, 16'hFFFF, 16'h0000, {"IRQ_STATUS ", when});
+        expect_reg(REG_IRQ_ENABLE, 16'hFFFF, 16'h0000, {"IRQ_ENABLE ", when});
+        expect_reg(REG_FRAME_ERRORS, 16'hFFFF, 16'h0000, {"FRAME_ERRORS ", when});
+        expect_reg(REG_RX_DROPPED, 16'hFFFF, 16'h0000, {"RX_DROPPED ", when});
+        expect_reg(REG_OVERFLOW_ROUNDS, 16'hFFFF, 16'h0000, {"OVERFLOW_ROUNDS ", when});
+        for (k = 0; k < 6; k = k + 1)
+            expect_reg(REG_MODE0 + k, 16'hFFFF, 16'h0000, $sformatf("MODE%0d %s", k, when));
+        expect_reg(REG_BIST_FAIL, 16'hFFFF, 16'h0000, {"BIST_FAIL ", when});
+        expect_reg(REG_ROUND_COUNT, 16'hFFFF, 16'h0000, {"ROUND_COUNT ", when});
+        expect_reg(REG_SYMBOL_CYCLES, 16'hFFFF, 16'h0000, {"SYMBOL_CYCLES ", when});
+        expect_irq(0, when);
+    endtask
+
     task automatic test_chip_reset;
         int k;
         reg [15:0] errors_base;
@@ -1030,17 +1049,30 @@ module horsefly_tb;
 
         phase = "chip reset, registers";
         wait_restart(100);
-        expect_reg(REG_CTRL, 16'hFFFF, 16'h0000, "CTRL after the reset");
-        expect_reg(REG_STATUS, 16'hFFFF, 16'h0000, "STATUS after the reset");
-        expect_reg(REG_IRQ_STATUS, 16'hFFFF, 16'h0000, "IRQ_STATUS after the reset");
-        expect_reg(REG_IRQ_ENABLE, 16'hFFFF, 16'h0000, "IRQ_ENABLE after the reset");
-        expect_reg(REG_FRAME_ERRORS, 16'hFFFF, 16'h0000, "FRAME_ERRORS after the reset");
-        expect_reg(REG_RX_DROPPED, 16'hFFFF, 16'h0000, "RX_DROPPED after the reset");
-        expect_reg(REG_OVERFLOW_ROUNDS, 16'hFFFF, 16'h0000, "OVERFLOW_ROUNDS after the reset");
+        expect_reset_registers("after the reset");
+
+        // rst_n pulsed inside a frame that spi_sck has clocked, released while
+        // spi_csn is low. The frame writes MODE0, and its bits from edge 6 on
+        // form a whole write of 0x0002 to CTRL, which must be ignored like the
+        // rest of the frame. CTRL[0] holds the datapath down before the frame,
+        // so the restart after it shows that the datapath came back
+        phase = "chip reset inside an spi frame";
+        spi_write(REG_IRQ_ENABLE, 16'h000F);
         for (k = 0; k < 6; k = k + 1)
-            expect_reg(REG_MODE0 + k, 16'hFFFF, 16'h0000, $sformatf("MODE%0d after the reset", k));
-        expect_reg(REG_ROUND_COUNT, 16'hFFFF, 16'h0000, "ROUND_COUNT after the reset");
-        expect_irq(0, "after the reset");
+            spi_write(REG_MODE0 + k, 16'h0101 << k);
+        spi_write(REG_CTRL, 16'h0001);
+        expect_reg(REG_STATUS, 16'h0001, 16'h0001, "STATUS[0] before the frame");
+        spi_frame_with_reset({1'b0, REG_MODE0, 16'h0800, 8'h10}, 32, 500.0, 5, 100.0, 300.0);
+        #300;
+        wait_restart(100);
+        expect_reset_registers("after rst_n inside a write frame");
+
+        // the same at 10 MHz, with rst_n low over rising edge 11 of a write
+        // of MODE1 whose edges 12 to 19 read as a read command for ID
+        spi_write(REG_MODE0 + 7'd1, 16'h1234);
+        spi_frame_with_reset({1'b0, REG_MODE0 + 7'd1, 16'hB00B, 8'h00}, 30, SPI_HALF_NS, 10, 10.0, 160.0);
+        wait_restart(100);
+        expect_reset_registers("after rst_n over an edge of a write frame");
 
         // rst_n over a tag in traffic, then case restart up to its first data round
         load_case("restart");

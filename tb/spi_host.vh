@@ -42,14 +42,20 @@
     reg [15:0] spi_check_value = 0;
     string spi_check_name = "";
     real spi_free_at = 0.0;
+    real spi_half = SPI_HALF_NS;
+    int spi_pulse_edge = 0;
+    real spi_pulse_after = 0.0;
+    real spi_pulse_width = 0.0;
     event spi_last_edge;
     event spi_start;
     event spi_done;
 
     // one process drives every frame, MSB of spi_out_bits first, spi_bits
-    // rising edges long. with spi_cut set, spi_csn rises 5 ns after the last
-    // rising edge while spi_sck is still high. read data is what spi_miso held
-    // at the last 16 rising edges.
+    // rising edges long, spi_half high and low. with spi_cut set, spi_csn
+    // rises 5 ns after the last rising edge while spi_sck is still high. with
+    // spi_pulse_edge set, rst_n goes low spi_pulse_after after that rising
+    // edge, for spi_pulse_width, while spi_csn stays low. read data is what
+    // spi_miso held at the last 16 rising edges.
     initial begin
         reg [31:0] in_bits;
         int i;
@@ -62,25 +68,34 @@
             in_bits = 0;
             spi_csn = 0;
             spi_mosi = spi_out_bits[31];
-            #(SPI_HALF_NS);
+            #(spi_half);
             for (i = 0; i < spi_bits; i = i + 1) begin
                 in_bits = {in_bits[30:0], spi_miso};
                 if ((!spi_is_read || i < 16) && spi_miso !== 1'b0)
                     bench_error($sformatf("spi_miso is 1 at bit %0d outside the read data", i));
                 spi_sck = 1;
+                if (i + 1 == spi_pulse_edge)
+                    fork
+                        begin
+                            #(spi_pulse_after);
+                            rst_n = 0;
+                            #(spi_pulse_width);
+                            rst_n = 1;
+                        end
+                    join_none
                 if (i == spi_bits - 1)
                     -> spi_last_edge;
                 if (spi_cut && i == spi_bits - 1) begin
                     #5;
                     spi_csn = 1;
-                    #(SPI_HALF_NS - 5);
+                    #(spi_half - 5);
                     spi_sck = 0;
-                    spi_free_at = $realtime - SPI_HALF_NS + 5 + SPI_GAP_NS;
+                    spi_free_at = $realtime - spi_half + 5 + SPI_GAP_NS;
                 end else begin
-                    #(SPI_HALF_NS);
+                    #(spi_half);
                     spi_sck = 0;
                     spi_mosi = (i < 31) ? spi_out_bits[30 - i] : 1'b0;
-                    #(SPI_HALF_NS);
+                    #(spi_half);
                 end
             end
             if (!spi_cut) begin
@@ -109,6 +124,29 @@
         -> spi_start;
         @(spi_done);
         read_data = spi_read_data;
+        spi_lock = 0;
+    endtask
+
+    // a frame of the given bits at half period half_ns, with rst_n pulsed
+    // after rising edge pulse_edge while spi_csn stays low
+    task automatic spi_frame_with_reset(input [31:0] out_bits, input int bits, input real half_ns,
+                                        input int pulse_edge, input real after_ns, input real width_ns);
+        while (spi_lock)
+            #10;
+        spi_lock = 1;
+        spi_out_bits = out_bits;
+        spi_bits = bits;
+        spi_cut = 0;
+        spi_is_read = 0;
+        spi_check = 0;
+        spi_half = half_ns;
+        spi_pulse_edge = pulse_edge;
+        spi_pulse_after = after_ns;
+        spi_pulse_width = width_ns;
+        -> spi_start;
+        @(spi_done);
+        spi_half = SPI_HALF_NS;
+        spi_pulse_edge = 0;
         spi_lock = 0;
     endtask
 

@@ -360,6 +360,30 @@ module tb_spi_regs;
         core_cycles(10);
         expect_read(7'h00, 16'h4852);
 
+        // rst_n pulsed inside a clocked frame and released while spi_csn is
+        // low: the rest of the frame must be ignored until spi_csn rises.
+        // The first frame's bits from edge 6 on form a whole write of 0x0002
+        // to CTRL; the second's edges 12 to 19 form a read of ID
+        frame_with_reset({1'b0, 7'h08, 16'h0800, 8'h10}, 32, 5, 60);
+        expect_read(7'h01, 16'h0000);
+        expect_read(7'h08, 16'h0000);
+        expect_read(7'h09, 16'h0000);
+        expect_read(7'h04, 16'h0000);
+        frame_with_reset({1'b0, 7'h09, 16'hb00b, 8'h00}, 30, 10, 160);
+        expect_read(7'h09, 16'h0000);
+        expect_read(7'h00, 16'h4852);
+
+        // a reset pulse before the frame's first edge loses no bit, so the
+        // frame is taken whole
+        frame_start;
+        rst_n = 1'b0;
+        #10;
+        rst_n = 1'b1;
+        #10;
+        bits_partial({1'b0, 7'h09, 16'h600d}, 24);
+        frame_end;
+        expect_read(7'h09, 16'h600d);
+
         if (errors == 0) begin
             $display("PASS tb_spi_regs");
         end else begin
@@ -377,6 +401,54 @@ module tb_spi_regs;
             for (k = 23; k > 23 - count; k = k - 1) begin
                 spi_bit(bits[k], sample_bit);
             end
+        end
+    endtask
+
+    // a frame of count bits with rst_n low from 10 ns after rising edge
+    // pulse_edge for width ns, while spi_csn stays low. spi_miso must stay 0
+    // and no request may leave once the reset has cleared the toggle
+    task frame_with_reset;
+        input [31:0] bits;
+        input integer count;
+        input integer pulse_edge;
+        input integer width;
+        integer k;
+        reg sample_bit;
+        begin
+            frame_start;
+            for (k = 31; k > 31 - count; k = k - 1) begin
+                if (32 - k == pulse_edge + 1) begin
+                    if (req_toggle !== 1'b0) begin
+                        $display("ERROR: request toggle %b after the reset", req_toggle);
+                        errors = errors + 1;
+                    end
+                end
+                spi_mosi = bits[k];
+                #50;
+                sample_bit = spi_miso;
+                if (sample_bit !== 1'b0) begin
+                    $display("ERROR: spi_miso %b at edge %0d of a write frame cut by rst_n", sample_bit, 32 - k);
+                    errors = errors + 1;
+                end
+                spi_sck = 1'b1;
+                if (32 - k == pulse_edge) begin
+                    fork
+                        begin
+                            #10;
+                            rst_n = 1'b0;
+                            #(width);
+                            rst_n = 1'b1;
+                        end
+                    join_none
+                end
+                #50;
+                spi_sck = 1'b0;
+            end
+            if (req_toggle !== 1'b0) begin
+                $display("ERROR: a frame cut by rst_n issued a request");
+                errors = errors + 1;
+            end
+            frame_end;
         end
     endtask
 
