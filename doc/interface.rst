@@ -214,6 +214,10 @@ The frame starts with a command byte ``{rw, addr[6:0]}`` (rw = 1 for a read).
 spi_miso is 0 outside the read data.
 Raising spi_csn early abandons the frame and never repeats or cancels a
 request that has been issued.
+A frame under way when rst_n falls is ignored until spi_csn rises.
+Once spi_sck has risen in a frame, the bits that follow a low rst_n issue no
+request and leave spi_miso at 0.
+A frame whose first rising edge comes after rst_n has risen is taken whole.
 Frames must be at least 300 ns apart, so that the request of one has been
 taken before the next.
 
@@ -348,7 +352,8 @@ rx_frame, and the bytes before it count in RX_DROPPED only.
      - port_clk logic except the rx counters; both crossing FIFOs are taken
        down whole; sb_valid is low. After release the datapath restarts.
    * - spi_csn high
-     - the SPI shift register and bit counter only
+     - the SPI shift register and bit counter, and the flag that holds a
+       frame cut by rst_n, only
    * - BIST
      - holds the datapath in reset while it runs; restart follows
 

@@ -737,6 +737,10 @@ rst_n is asserted asynchronously and released through a two-flop reset
 synchronizer in the core_clk and port_clk domains.
 The SPI shift logic is reset asynchronously while rst_n is low or spi_csn is
 high and released by spi_csn falling.
+A flop cleared only while spi_csn is high (by rst_n in test mode) records
+that spi_sck has risen in the frame. If rst_n is released inside a frame that
+spi_sck has clocked, the shift logic holds, as an enable in spi_sck, until
+spi_csn has risen, so the rest of the frame issues nothing.
 In test mode every reset synchronizer is bypassed by rst_n, the soft resets
 are masked, and every clock gate is enabled by scan_en.
 

@@ -255,7 +255,13 @@ Runs
      - IRQ_ENABLE and MODE0 to MODE5 written, 16,400 frame bytes on
        consecutive port_clk cycles, then core_clk stopped, test_mode high
        and a 100 ns rst_n pulse, core_clk restarted, test_mode low eight
-       port_clk cycles later; then the reset over a tag of port_reset with
+       port_clk cycles later; then IRQ_ENABLE, MODE0 to MODE5 and
+       CTRL = 0x0001 written and rst_n pulsed inside two write frames with
+       spi_csn low throughout: low 100 ns after rising edge 5 for 300 ns in
+       a 32-bit write of MODE0 at 1 MHz whose bits from edge 6 on form a
+       write of 0x0002 to CTRL, and low 10 ns after edge 10 for 160 ns, over
+       edge 11, in a 30-bit write of MODE1 at 10 MHz whose edges 12 to 19
+       form a read of ID; then the reset over a tag of port_reset with
        rst_n low from 300 cycles before the tagged frame byte to 200 cycles
        after it, and the first 84 instants of case restart (20 rounds, its
        second tag included); then rst_n low again from 300 cycles before a
@@ -263,12 +269,15 @@ Runs
        before that byte and high for 750 cycles, two untagged instants and
        one tagged instant
      - FRAME_ERRORS = 16,399, IRQ_STATUS[0] and irq before the pulse, every
-       register at its reset value and irq low after the restart; after the
+       register at its reset value and irq low after the restart; after each
+       SPI frame the restart done, every register (ID to SYMBOL_CYCLES) at
+       its reset value, irq low and spi_miso 0 at every rising edge; after the
        second pulse as port_reset, with the 20 rounds exactly and
        FRAME_ERRORS 0; after the third STATUS[7:0] clear, ROUND_COUNT and
        FRAME_ERRORS 0 and no soft bit two instants on, then STATUS[7] set
        and FRAME_ERRORS 0 after the tagged instant
-     - Resets (test mode among them), Registers, Board port input, Restart
+     - Resets (test mode among them), SPI target, Registers, Board port
+       input, Restart
 
 Memory faults
 ~~~~~~~~~~~~~
@@ -474,8 +483,9 @@ Checks beside the testbench
      - a wrong window word, a flipped slot parity
    * - ``tb/unit/ports/run.sh``
      - byte assembly and framing, the crossing FIFOs with each side reset
-       alone, the soft-bit path with stalls and overflow, SPI and registers,
-       memory BIST with the kit's SRAM models
+       alone, the soft-bit path with stalls and overflow, SPI and registers
+       (rst_n pulsed inside a frame after edge 5 and over edge 11, and
+       before a frame's first edge), memory BIST with the kit's SRAM models
      - five injected faults, one per bench
    * - ``tests/lanes/run.sh``
      - SYMBOL_CYCLES at LANES 3 and 6 against ceil(512 / LANES) + 24
