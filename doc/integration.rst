@@ -8,6 +8,22 @@ synthesis, floorplan, power grid, scan insertion and placement.
 Pins and timing at the pins are specified in ``interface.rst``, the
 floorplan regions and the modes in ``specification.rst``.
 
+Revision 1.2.3
+--------------
+
+Revision 1.2.3 repairs the SPI target of revision 1.2.2 and is laid out
+again from synthesis (run 15, ``runs/run15.rst``). The pins, pads, outline,
+bonding table, macros, clocks and modes are those of 1.2. A frame under way
+when rst_n falls is now ignored until spi_csn rises (``interface.rst``, SPI
+target). In 1.2.2 the bits after the release were taken as a new frame,
+which could write any register, CTRL included, or drive spi_miso inside a
+write frame.
+
+The scan chains hold 722 or 723 flops (Scan below). Setup at slow is
+SETUP_TBD ns and hold at fast HOLD_TBD ns, worst of the four modes. The
+board-port and SPI windows at the pads given for revision 1.2 below were
+not measured again on run 15.
+
 Revision 1.2.2
 --------------
 
@@ -864,7 +880,7 @@ SCE to scan_en.
 This is done in the database before the grid is built, because the tool's
 scan_replace crashes on this kit once the grid exists.
 After global placement, ``flow/scan_stitch.tcl`` builds the eight chains
-of revision 1.2, each of at most ceil(N / 8) flops (720 for N = 5,759):
+of revision 1.2, each of at most ceil(N / 8) flops (723 for N = 5,781):
 
 .. list-table::
    :header-rows: 1
@@ -873,7 +889,7 @@ of revision 1.2, each of at most ceil(N / 8) flops (720 for N = 5,759):
      - flops
      - order
    * - 6
-     - the lowest 720 port_clk flops
+     - the lowest 723 port_clk flops
      - serpentine over 40 um rows, from the side of the chain's pads
    * - 7
      - the other port_clk flops, then the lowest strip of core_clk flops
@@ -898,8 +914,8 @@ AND gate with scan_en, so scan_out rests low outside shift and needs no
 timing in the other modes.
 The tie cells that held scan_out low in the RTL are removed.
 
-On the final netlist of revision 1.2.2 (run 14 after two ECO rounds)
-``tests/scan/run.sh`` shifts through all eight chains, 5,759 flops in all,
+On the final netlist of revision 1.2.3 (run 15 after two ECO rounds)
+``tests/scan/run.sh`` shifts through all eight chains, 5,781 flops in all,
 in each of its five skews of the clock pads:
 
 .. list-table::
@@ -912,27 +928,31 @@ in each of its five skews of the clock pads:
    * - 0
      - east
      - core_clk
-     - 719
+     - 722
    * - 1, 3
      - east
      - core_clk
-     - 720 each
+     - 723 each
    * - 2
      - east
-     - spi_sck 58, core_clk 662
-     - 720
-   * - 4, 5
+     - spi_sck 59, core_clk 663
+     - 722
+   * - 4
      - west
      - core_clk
-     - 720 each
+     - 722
+   * - 5
+     - west
+     - core_clk
+     - 723
    * - 6
      - west
      - port_clk
-     - 720
+     - 723
    * - 7
      - west
-     - port_clk 276, core_clk 444
-     - 720
+     - port_clk 273, core_clk 450
+     - 723
 
 Release 1.2 (run 11) had 5,664 flops, 708 in every chain, with the spi_sck
 flops at the start of chain 1.
@@ -1547,8 +1567,8 @@ round, and the clock slew at the typical corner is 111.5 ps.
 Known weaknesses
 ----------------
 
-Revision 1.2.2 has the following known weaknesses, those of 1.1, 1.2 and
-1.2.1 included:
+Revision 1.2.3 has the following known weaknesses, those of 1.1, 1.2,
+1.2.1 and 1.2.2 included:
 
 .. list-table::
    :header-rows: 1

@@ -797,8 +797,8 @@ Every flop is a scan flop, and the flops are stitched into eight chains on
 the placed database. A pattern load takes as many shift cycles as the longest
 chain holds, so the chains are balanced across the three clock domains. With
 N scan flops, every chain holds at most ceil(N / 8) flops plus 1%, rounded
-down. For the 5,759 flops of the netlist that bound is 720 + 7 = 727, and
-every chain holds 719 or 720.
+down. For the 5,781 flops of the netlist that bound is 723 + 7 = 730, and
+every chain holds 722 or 723.
 
 The rules for a chain are:
 
@@ -814,10 +814,10 @@ The rules for a chain are:
   stage. The pair is kept together when the strips are cut, so no chain and
   no segment ends on a first stage.
 
-The port_clk flops sit in the south of the core. The lowest 720 of them form
-chain 6, and the other 276 start chain 7, which then takes the lowest strip
+The port_clk flops sit in the south of the core. The lowest 723 of them form
+chain 6, and the other 273 start chain 7, which then takes the lowest strip
 of core_clk flops. The remaining core_clk flops are cut by height into the
-strips of chains 0 (lowest) to 5, and the 58 spi_sck flops start the chain
+strips of chains 0 (lowest) to 5, and the 59 spi_sck flops start the chain
 whose strip they sit in.
 
 .. list-table::
@@ -830,29 +830,33 @@ whose strip they sit in.
    * - 0
      - east
      - core_clk
-     - 719
+     - 722
    * - 1, 3
      - east
      - core_clk
-     - 720 each
+     - 723 each
    * - 2
      - east
-     - spi_sck 58, lockup latch, core_clk 662
-     - 720
-   * - 4, 5
+     - spi_sck 59, lockup latch, core_clk 663
+     - 722
+   * - 4
      - west
      - core_clk
-     - 720 each
+     - 722
+   * - 5
+     - west
+     - core_clk
+     - 723
    * - 6
      - west
      - port_clk
-     - 720
+     - 723
    * - 7
      - west
-     - port_clk 276, lockup latch, core_clk 444
-     - 720
+     - port_clk 273, lockup latch, core_clk 450
+     - 723
 
-A pattern load takes 720 shift cycles (28.8 us at 25 MHz), against the 993 of
+A pattern load takes 723 shift cycles (28.92 us at 25 MHz), against the 993 of
 release 1.1, whose chains each held one domain. ``flow/scan_stitch.tcl``
 prints the chains as it builds them, and ``constraints/ports.sdc`` names the
 clocks of each chain's first and last flops, which the stitching checks.
