@@ -8,7 +8,8 @@ LOGS = $(WORK)/logs/$(PLATFORM)/$(DESIGN)/base
 # ECO rounds and the final database
 ECO1 = $(WORK)/results/$(PLATFORM)/$(DESIGN)/eco
 ECO2 = $(WORK)/results/$(PLATFORM)/$(DESIGN)/eco2
-FINAL = $(ECO2)
+ECO3 = $(WORK)/results/$(PLATFORM)/$(DESIGN)/eco3
+FINAL = $(ECO3)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) HORSEFLY_RTL_FILES="$(abspath $(RTL))"
 OPENROAD = openroad -no_splash -no_init -exit
 
@@ -94,7 +95,8 @@ $(STAMPS)/gds.sha: FORCE
 	@scripts/stamp $@ scripts/gds_fill.py
 
 # ECO rounds on the routed database, each against the sign-off parasitics of
-# its own input; the second round takes what the first one's routing changed
+# its own input; each later round takes what the previous one's routing
+# changed, since the resizer sizes new buffers on estimated wires
 PARASITICS = signoff run signoff/$(DESIGN).toml --only parasitics -j 4
 
 $(STAMPS)/eco.sha: FORCE
@@ -112,6 +114,12 @@ build/signoff/eco/parasitics/slow_1p08V_125C.spef: $(ECO1)/6_final.gds
 $(ECO2)/6_final.gds: $(ECO1)/6_final.gds build/signoff/eco/parasitics/slow_1p08V_125C.spef $(STAMPS)/eco.sha
 	scripts/eco $(ECO1) build/signoff/eco/parasitics $(WORK) eco2
 
+build/signoff/eco2/parasitics/slow_1p08V_125C.spef: $(ECO2)/6_final.gds
+	$(PARASITICS) -D results=$(ECO2) -D odb=$(ECO2)/6_final.odb --out build/signoff/eco2
+
+$(ECO3)/6_final.gds: $(ECO2)/6_final.gds build/signoff/eco2/parasitics/slow_1p08V_125C.spef $(STAMPS)/eco.sha
+	scripts/eco $(ECO2) build/signoff/eco2/parasitics $(WORK) eco3
+
 # seal ring and fill in the design's own top cell, written once
 %/$(DESIGN).gds: %/6_final.gds $(STAMPS)/gds.sha
 	KLAYOUT_PATH=$(KLAYOUT_TECH) PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r scripts/gds_fill.py \
@@ -127,7 +135,7 @@ early: $(RESULTS)/3_6_place_repair_timing.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_6_place_repair_timing.odb --out build/signoff/$(DESIGN).early
 
 clean:
-	rm -rf $(WORK) build/signoff/$(DESIGN).early build/signoff/base build/signoff/eco $(VIEWS)
+	rm -rf $(WORK) build/signoff/$(DESIGN).early build/signoff/base build/signoff/eco build/signoff/eco2 $(VIEWS)
 
 ci:
 	scripts/ci_checks

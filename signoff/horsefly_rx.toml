@@ -2,11 +2,11 @@ include = "signoff/horsefly_rx.limits.toml"
 design = "design.json"
 patience = 3
 
-# the second ECO round's results; the routed run before the ECO is
+# the third ECO round's results; the routed run before the ECO is
 # judged with -D results=.../base -D odb=.../base/6_final.odb
 [vars]
-results = "build/flow/results/ihp-sg13g2/horsefly_rx/eco2"
-odb = "build/flow/results/ihp-sg13g2/horsefly_rx/eco2/6_final.odb"
+results = "build/flow/results/ihp-sg13g2/horsefly_rx/eco3"
+odb = "build/flow/results/ihp-sg13g2/horsefly_rx/eco3/6_final.odb"
 
 # the extra rules take over an hour on this die; a release leaves them out too
 [decks]
