@@ -20,9 +20,14 @@ which could write any register, CTRL included, or drive spi_miso inside a
 write frame.
 
 The scan chains hold 722 or 723 flops (Scan below). Setup at slow is
-SETUP_TBD ns and hold at fast HOLD_TBD ns, worst of the four modes. The
-board-port and SPI windows at the pads given for revision 1.2 below were
-not measured again on run 15.
++0.088 ns and hold at fast +0.100 ns, worst of the four modes.
+``make reports`` on run 15 gives the SPI pins at 10 MHz as follows.
+spi_miso changes between 2.16 ns (fast corner) and 6.79 ns (slow corner)
+after the rising edge at the spi_sck pad, so the host samples it with
+93.2 ns of setup. spi_csn meets the removal check at the SPI flops by
++0.215 ns (fast) and recovery by +55.1 ns (slow), and spi_mosi holds by
++0.165 ns (fast). The board-port windows given for revision 1.2 below were
+not compared with run 15's.
 
 Revision 1.2.2
 --------------
@@ -914,7 +919,7 @@ AND gate with scan_en, so scan_out rests low outside shift and needs no
 timing in the other modes.
 The tie cells that held scan_out low in the RTL are removed.
 
-On the final netlist of revision 1.2.3 (run 15 after two ECO rounds)
+On the final netlist of revision 1.2.3 (run 15 after three ECO rounds)
 ``tests/scan/run.sh`` shifts through all eight chains, 5,781 flops in all,
 in each of its five skews of the clock pads:
 
@@ -1041,8 +1046,9 @@ The top-level ``Makefile`` drives ORFS with the work area in
    * - ``make cts``, ``grt``, ``route``
      - ``4_cts.odb``, ``5_1_grt.odb``, ``5_route.odb``
    * - ``make gds``, ``make eco``
-     - ``6_final.odb`` and ``6_final.gds`` of the routed run, two ECO rounds
-       (variants ``eco`` and ``eco2``), then ``eco2/horsefly_rx.gds`` with
+     - ``6_final.odb`` and ``6_final.gds`` of the routed run, three ECO
+       rounds (variants ``eco``, ``eco2`` and ``eco3``), then
+       ``eco3/horsefly_rx.gds`` with
        the kit's seal ring and fill (``scripts/gds_fill.py``)
    * - ``make flow-ci``
      - the flow through global placement and ``scripts/flow_checks``
@@ -1095,7 +1101,7 @@ Hand-off views
 ~~~~~~~~~~~~~~
 
 ``make views`` writes what chip integration receives into ``build/views``,
-all from the final database (``$(FINAL)``, the ``eco2`` results) and the
+all from the final database (``$(FINAL)``, the ``eco3`` results) and the
 outputs of the sign-off run on it (``$(SIGNOFF_OUT)``); none of them is
 committed.
 The target empties ``build/views`` first, each step keeps its log and time
@@ -1174,11 +1180,11 @@ inputs, and the LVS netlist has not been read by an LVS tool here.
 Reports
 ~~~~~~~
 
-``make reports`` reads the final database (``$(FINAL)``, the ``eco2``
+``make reports`` reads the final database (``$(FINAL)``, the ``eco3``
 results) and the outputs of the sign-off run on it (``$(SIGNOFF_OUT)``,
 ``build/signoff/horsefly_rx``) and writes ``build/reports``.
 Both can name another run on the command line, for example
-``make reports FINAL=.../eco2 SIGNOFF_OUT=.../signoff/horsefly_rx``.
+``make reports FINAL=.../eco3 SIGNOFF_OUT=.../signoff/horsefly_rx``.
 A missing input stops make before any step that needs it, and a failing
 step stops it with the end of its log.
 
@@ -1422,15 +1428,19 @@ database.
 ``scripts/eco RESULTS PARASITICS WORK [VARIANT]`` runs it in the ORFS flow
 variant ``eco`` (or VARIANT) of the work area WORK, followed by the flow's
 own final report and GDS steps (``do-6_report do-gds``).
-``make eco`` (and so ``make gds`` and ``make signoff``) runs two rounds on
+``make eco`` (and so ``make gds`` and ``make signoff``) runs three rounds on
 the run in ``build/flow``.
 The first takes the routed run (variant ``base``) and the parasitics of
 ``signoff run --only parasitics`` on it (``build/signoff/base``), and writes
 variant ``eco``.
 The second takes ``eco`` and its own sign-off parasitics
-(``build/signoff/eco``), and writes variant ``eco2``.
+(``build/signoff/eco``), and writes variant ``eco2``, and the third does
+the same from ``eco2`` into ``eco3``.
+Each round sizes the buffers that it adds on estimated wires, so a net that
+routes around a memory strip can miss by more than the round read, and
+only the next round's sign-off parasitics show it.
 ``scripts/gds_fill.py`` writes the sealed and filled ``horsefly_rx.gds`` from
-``eco2/6_final.gds``, and the sign-off configuration reads ``eco2`` unless
+``eco3/6_final.gds``, and the sign-off configuration reads ``eco3`` unless
 told otherwise.
 
 .. list-table::
@@ -1618,9 +1628,9 @@ Revision 1.2.3 has the following known weaknesses, those of 1.1, 1.2,
        the worst static drop lay on the follow-pin at y = 1009.26 um, where
        clusters of the core_clk tree's sg13g2_buf_16 and its dummy loads
        drain into one strap's via stack. In run 13 the worst EM row was
-       0.463 of the limit near the east edge, and in run 14 it is 0.643 on
-       that follow-pin again, with the worst static drops at the core_clk
-       tree's buffers near y = 1,010 um. The rows pass.
+       0.463 of the limit near the east edge, and in run 15 it is 0.496 on
+       that follow-pin again (0.643 in run 14), with the worst static drops
+       at the core_clk tree's buffers near y = 1,010 um. The rows pass.
        A grid change for that row, or padding between those buffers, is
        left for later work.
      - ``runs/run11.rst``, Electromigration; ``runs/run13.rst``
@@ -1633,10 +1643,10 @@ Revision 1.2.3 has the following known weaknesses, those of 1.1, 1.2,
        the pad skew, not the clock trees.
      - ``runs/run11.rst``
    * - bench time
-     - The twelve bench runs took 40 s together in run 14's sign-off run,
-       at the 40 s that the sign-off tool advises (49 s in run 13's, 47 s
-       in run 10's), which slows its gate simulation and mutant checks.
-     - ``runs/run14.rst``
+     - The twelve bench runs took 48 s together in run 15's sign-off run,
+       over the 40 s that the sign-off tool advises (40 s in run 14's, 49 s
+       in run 13's), which slows its gate simulation and mutant checks.
+     - ``runs/run15.rst``
    * - hand-off views
      - The Liberty models write the supply pins as plain inputs, and the
        LVS netlist of ``make views`` has not been read by an LVS tool here;

@@ -383,8 +383,9 @@ machine shared with a flow run, and 49 s together in run 13's recorded
 sign-off, so the bench now lies around and above that 40 s.
 The resets under a held slot_sync lengthen port_reset from 6.8 to 10.2 ms
 and chip_reset from 0.66 to 7.9 ms of simulated time, which adds about 3.3 s
-one after the other. In run 14's recorded sign-off the twelve runs took
-40 s together.
+one after the other. The SPI frames cut by rst_n lengthen chip_reset to
+8.1 ms. In run 15's recorded sign-off the twelve runs took 48 s together,
+over the advised 40 s.
 The table below is revision 1.1's.
 
 .. list-table::
@@ -554,8 +555,8 @@ survivor, the context memory's read enable stuck high, is no longer drawn.
 On the RTL of revision 1.2.1 (the sign-off runs of run 13) the tool
 catches 28 of 30 over all modules and 20 of 20 in control logic again.
 Its draw moved with the repair. Survivor 20 is the soft-byte change above,
-and survivor 19 is new. Revision 1.2.2 (run 14's sign-off) leaves the same
-two survivors, with 28 of 30 and 20 of 20:
+and survivor 19 is new. Revisions 1.2.2 and 1.2.3 (the sign-off runs of
+runs 14 and 15) leave the same two survivors, with 28 of 30 and 20 of 20:
 
 .. list-table::
    :header-rows: 1

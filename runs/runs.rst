@@ -259,9 +259,21 @@ Area is the flow's design area (cells and macros) and its share of the core.
      - 0
      - 0 router, drc and lvs pass
      - 815,177 cells (54.97% with macros)
+   * - 15 (revision 1.2.3)
+     - 5e33b3e, third ECO round of a40e521
+     - 4
+     - synthesis to the sealed GDS of variant eco2, sign-off with setup
+       failed (-0.460 ns, one ECO round's estimated buffer); third ECO
+       round to eco3, whole sign-off run with record: SIGNOFF PASS
+     - +0.088 (sign-off)
+     - 0.000
+     - +0.100
+     - 0
+     - 0 router, drc and lvs pass
+     - 815,422 cells (54.98% with macros)
 
 Records: ``run01.rst``, ``run02.rst``, ``run03.rst``, ``run05.rst``,
 ``run06.rst``, ``run07.rst``, ``run08.rst``, ``closure.rst``, ``release_1_0.rst``,
 ``run09.rst``, ``run10.rst``, ``release_1_1.rst``, ``run11.rst``, ``release_1_2.rst``,
-``run12.rst``, ``run13.rst``, ``run14.rst``.
+``run12.rst``, ``run13.rst``, ``run14.rst``, ``run15.rst``.
 Run 04 built clock trees on run 03 and is described in ``run05.rst``.
