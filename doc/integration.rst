@@ -1642,6 +1642,12 @@ Revision 1.2.3 has the following known weaknesses, those of 1.1, 1.2,
        bypass self-test). The simulation has no cell delays and sees only
        the pad skew, not the clock trees.
      - ``runs/run11.rst``
+   * - SPI after power-up
+     - The flag that holds a frame cut by rst_n is cleared only while
+       spi_csn is high, so a host that holds spi_csn low from power-up may
+       find its first frame ignored. The interface asks for spi_csn high
+       before the first frame, and the bench raises it with rst_n low.
+     - ``interface.rst``, SPI target
    * - bench time
      - The twelve bench runs took 48 s together in run 15's sign-off run,
        over the 40 s that the sign-off tool advises (40 s in run 14's, 49 s

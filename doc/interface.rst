@@ -218,6 +218,8 @@ A frame under way when rst_n falls is ignored until spi_csn rises.
 Once spi_sck has risen in a frame, the bits that follow a low rst_n issue no
 request and leave spi_miso at 0.
 A frame whose first rising edge comes after rst_n has risen is taken whole.
+After power-up spi_csn must have been high before the first frame, since
+only spi_csn high clears the flag that holds a cut frame.
 Frames must be at least 300 ns apart, so that the request of one has been
 taken before the next.
 
