@@ -12,15 +12,17 @@ buffers; 32,100 in release 1.0) and eight SRAM macros,
 flat inside a 64-pad ring, built with OpenROAD-flow-scripts and the Tcl hooks
 in `flow/`.
 
-![The final database of revision 1.2.2 (run 14 after two ECO rounds)](runs/pictures/run14_eco2.png)
+![The final database of revision 1.2.3 (run 15 after three ECO rounds)](runs/pictures/run15_eco3.png)
 
-The head of this repository is **revision 1.2.2**, which repairs two
-defects of revision 1.2.1 at the board port (Revision 1.2.2 below).
-Revision 1.2.1 repaired five defects of release 1.2 at the board port, the
-prefilter and the BIST start, and its run 13 stays in `runs/run13.rst`.
-The database of 1.2.2 is run 14, laid out from synthesis and signed off at
-commit a23e283 with SIGNOFF PASS and all ten own checks passing; it is not
-a release.
+The head of this repository is **revision 1.2.3**, which repairs the SPI
+target of revision 1.2.2, where a frame cut by rst_n was taken as a new one
+(Revision 1.2.3 below).
+Revision 1.2.2 repaired two defects of revision 1.2.1 at the board port,
+and its run 14 stays in `runs/run14.rst`; revision 1.2.1 repaired five
+defects of release 1.2 (`runs/run13.rst`).
+The database of 1.2.3 is run 15, laid out from synthesis with three ECO
+rounds and signed off at commit a40e521 with SIGNOFF PASS and all ten own
+checks passing; it is not a release.
 Three releases stand in this repository, all signed off and released.
 **Release 1.2** is commit fd0b42c (Release 1.2 below): it balances the
 eight scan chains across the three clock domains, 708 flops each with a
@@ -48,32 +50,32 @@ The outline of 1.0 stays: core 2.50 x 1.368 mm, die 3.22 x 2.088 mm
 fills 54.56% of it.
 Every figure below names its release or run; the release 1.1 figures come
 from its release run and equal run 10's, the release 1.2 figures from its
-release run, equal to run 11's, and the revision 1.2.2 figures from run
-14's recorded sign-off (`runs/run14.rst`, `runs/signoff.csv`).
+release run, equal to run 11's, and the revision 1.2.3 figures from run
+15's recorded sign-off (`runs/run15.rst`, `runs/signoff.csv`).
 
-| target | specification | release 1.0 (closure run, d532a26) | release 1.1 (release run of e6f516f, the database of run 10) | release 1.2 (release run of 7069c1e, the database of run 11) | revision 1.2.2 (run 14, a23e283) |
+| target | specification | release 1.0 (closure run, d532a26) | release 1.1 (release run of e6f516f, the database of run 10) | release 1.2 (release run of 7069c1e, the database of run 11) | revision 1.2.3 (run 15, a40e521) |
 |---|---|---|---|---|---|
-| core_clk | 115.2 MHz (8.68 ns) | setup +0.206 ns at slow_1p08V_125C, worst of the four modes | setup +0.263 ns at slow_1p08V_125C, worst of the four modes | setup +0.213 ns at slow_1p08V_125C, worst of the four modes | setup +0.077 ns at slow_1p08V_125C, worst of the four modes (func, capture and mbist) |
-| hold | no negative slack | +0.094 ns at fast_1p32V_m40C | +0.101 ns at fast_1p32V_m40C | +0.100 ns at fast_1p32V_m40C; shift boundaries +18.0 ns | +0.099 ns at fast_1p32V_m40C; shift boundaries +14.9 ns setup, +17.9 ns hold |
+| core_clk | 115.2 MHz (8.68 ns) | setup +0.206 ns at slow_1p08V_125C, worst of the four modes | setup +0.263 ns at slow_1p08V_125C, worst of the four modes | setup +0.213 ns at slow_1p08V_125C, worst of the four modes | setup +0.088 ns at slow_1p08V_125C, worst of the four modes (func, capture and mbist) |
+| hold | no negative slack | +0.094 ns at fast_1p32V_m40C | +0.101 ns at fast_1p32V_m40C | +0.100 ns at fast_1p32V_m40C; shift boundaries +18.0 ns | +0.100 ns at fast_1p32V_m40C; shift boundaries +15.5 ns setup, +17.8 ns hold |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | no pin over |
-| clock slew | at most 150 ps | 111.5 ps at typ_1p20V_25C | 69.4 ps at typ_1p20V_25C | 55.8 ps at typ_1p20V_25C | 63.8 ps at typ_1p20V_25C |
+| clock slew | at most 150 ps | 111.5 ps at typ_1p20V_25C | 69.4 ps at typ_1p20V_25C | 55.8 ps at typ_1p20V_25C | 56.2 ps at typ_1p20V_25C |
 | channel capacity | 96 channels or more | 126 (152 cycles per channel-symbol) | 126 (152 cycles per channel-symbol) | 126 (152 cycles per channel-symbol) | 126 (152 cycles per channel-symbol) |
-| cells | about 32,000; 1.1 about 1,500 to 3,000 more | 32,130 without buffers (41,039 with) at RTL freeze | 36,367 without buffers (46,558 with) at RTL freeze 1.1, 4,237 more | 36,367 without buffers at RTL freeze 1.1, the same netlist | 47,405 at synthesis as the sign-off counts them, 557 more than run 13's 46,848 |
-| bench | every run passes | 12 of 12 runs, 33.0 s | 12 of 12 runs, 31.8 s in the release run (47 s in run 10's, 19 s alone) | 12 of 12 runs, 31.5 s in run 11 | 12 of 12 runs, 40 s together in the recorded sign-off run |
+| cells | about 32,000; 1.1 about 1,500 to 3,000 more | 32,130 without buffers (41,039 with) at RTL freeze | 36,367 without buffers (46,558 with) at RTL freeze 1.1, 4,237 more | 36,367 without buffers at RTL freeze 1.1, the same netlist | 47,291 at synthesis as the sign-off counts them, 114 fewer than run 14's 47,405 |
+| bench | every run passes | 12 of 12 runs, 33.0 s | 12 of 12 runs, 31.8 s in the release run (47 s in run 10's, 19 s alone) | 12 of 12 runs, 31.5 s in run 11 | 12 of 12 runs, 48 s together in the recorded sign-off run |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | 99.5% of lines, 98.2% of branches | 99.5% of lines, 98.2% of branches | 99.4% of lines, 97.8% of branches |
 | mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 control | 28 of 30, 20 of 20 control; the acquisition's 12 targeted mutants all caught | 28 of 30, 20 of 20 control | 28 of 30, 20 of 20 control |
-| utilization | the outline of 52% at 1.0's RTL freeze, at most 60% | 52.38% routed, cells and macros over the core | 54.56%, +2.56 points from 52% | 54.51%, +2.51 points from 52% | 54.97%, +2.97 points from 52% |
-| insertion delay | at most 3.5 ns per clock pad | core_clk 3.234, port_clk 2.578, spi_sck 1.878 ns | core_clk 3.255, port_clk 2.521, spi_sck 1.852 ns | core_clk 3.287, port_clk 2.556, spi_sck 1.875 ns | core_clk 3.339, port_clk 2.541, spi_sck 1.867 ns |
-| power | workload over four symbol periods | 41.77 mW at typ_1p20V_25C | 44.23 mW at typ_1p20V_25C | 43.42 mW at typ_1p20V_25C | 44.77 mW at typ_1p20V_25C |
-| static IR drop | at most 1.6% | VDD 0.31%, VSS 0.22% | VDD 0.38%, VSS 0.25% | VDD 0.36%, VSS 0.23% | VDD 0.32%, VSS 0.22% |
-| EM at 1.25 x current | under 60% of the DC limit | worst 0.450 of the limit (Metal1) | worst 0.829 of the limit (Metal1) | worst 0.747 of the limit (Metal1) | worst 0.643 of the limit (Metal1) |
+| utilization | the outline of 52% at 1.0's RTL freeze, at most 60% | 52.38% routed, cells and macros over the core | 54.56%, +2.56 points from 52% | 54.51%, +2.51 points from 52% | 54.98%, +2.98 points from 52% |
+| insertion delay | at most 3.5 ns per clock pad | core_clk 3.234, port_clk 2.578, spi_sck 1.878 ns | core_clk 3.255, port_clk 2.521, spi_sck 1.852 ns | core_clk 3.287, port_clk 2.556, spi_sck 1.875 ns | core_clk 3.408, port_clk 2.584, spi_sck 1.867 ns |
+| power | workload over four symbol periods | 41.77 mW at typ_1p20V_25C | 44.23 mW at typ_1p20V_25C | 43.42 mW at typ_1p20V_25C | 46.10 mW at typ_1p20V_25C |
+| static IR drop | at most 1.6% | VDD 0.31%, VSS 0.22% | VDD 0.38%, VSS 0.25% | VDD 0.36%, VSS 0.23% | VDD 0.34%, VSS 0.24% |
+| EM at 1.25 x current | under 60% of the DC limit | worst 0.450 of the limit (Metal1) | worst 0.829 of the limit (Metal1) | worst 0.747 of the limit (Metal1) | worst 0.496 of the limit (Metal1) |
 | DRC, main rules | clean | pass on the sealed and filled GDS | pass on the sealed and filled GDS | pass on the sealed and filled GDS | pass on the sealed and filled GDS |
 | DRC, extra rules | clean | pass, 863 rules, 0 markers outside the kit's black boxes (`make drc-extra`) | pass, 863 rules, 0 markers outside the kit's black boxes (the configuration of `make drc-extra` on the release GDS) | pass, 863 rules, 0 markers outside the kit's black boxes (`make drc-extra` on run 11's GDS, equal to the release GDS but for dates) | not run on this GDS |
 | LVS | clean | pass | pass | pass | pass |
 | gate simulation | every run on both netlists | 24 of 24 items | 24 of 24 items | 24 of 24 items | 24 of 24 items |
 | equivalence, crossings | proved, listed | pass | pass | pass (crossings do not search shift mode) | pass (crossings do not search shift mode) |
-| scan | eight chains shift | all eight, 5,258 flops | all eight, 5,664 flops (chain 6: 993) | all eight, 5,664 flops, 708 per chain, five pad skews; a netlist without its lockup latches fails | all eight, 5,759 flops, 719 or 720 per chain, five pad skews; a netlist without its lockup latches fails |
-| layers | signal and clock nets on Metal1 to TopMetal1, TopMetal2 supply only | pass | pass, 49,482 routed signal and clock nets | pass | pass, 50,070 routed signal and clock nets |
+| scan | eight chains shift | all eight, 5,258 flops | all eight, 5,664 flops (chain 6: 993) | all eight, 5,664 flops, 708 per chain, five pad skews; a netlist without its lockup latches fails | all eight, 5,781 flops, 722 or 723 per chain, five pad skews; a netlist without its lockup latches fails |
+| layers | signal and clock nets on Metal1 to TopMetal1, TopMetal2 supply only | pass | pass, 49,482 routed signal and clock nets | pass | pass, 49,950 routed signal and clock nets |
 | die area | at most 6,723,360 um2 | 6,723,360 um2 | 6,723,360 um2 | 6,723,360 um2 | 6,723,360 um2 |
 | bit errors, new subscribers, uniform phases, 20 dB | at most 0.1% (1.1) | 11.8% | 0.32% (missed) | 0.32% (missed), the same RTL | as 1.2, the filter's function unchanged |
 | bursts over 10% wrong, 20 dB | at most 1 in 200 (1.1) | 43.1% | 1.2% (missed) | 1.2% (missed), the same RTL | as 1.2 |
@@ -85,6 +87,33 @@ The performance rows come from `python3 model/study.py` on 80-symbol slots,
 `doc/model.rst` (Acquisition study) and `runs/study/`.
 
 ## Status
+
+Revision 1.2.3 (SPI frame cut by rst_n), closed: when rst_n rose while
+spi_csn was low, the SPI target took the rest of the host's frame as a new
+frame, so a write cut after its fifth edge wrote 0x0002 to CTRL and one cut
+over its eleventh edge read ID and drove spi_miso inside the write. A flop
+that the first rising spi_sck edge of a frame sets and only spi_csn high
+clears now holds the shift logic after such a release until spi_csn rises
+(`rtl/spi_target.v`; `doc/interface.rst`, SPI target; `doc/specification.rst`,
+Clocks and resets). In test mode rst_n resets it, as every other reset.
+chip_reset pulses rst_n inside two write frames (1 MHz after edge 5, and
+10 MHz over edge 11) and then expects every register at its reset value,
+the restart done and spi_miso 0 throughout; it fails 4 checks on 1.2.2's
+RTL and passes now, and the SPI unit bench does the same (`doc/verification.rst`,
+Runs). The other logic that frames an outside transfer was read in the RTL:
+the board port starts byte assembly only at an rx_frame after every reset,
+and the slot_sync edge was repaired in 1.2.2. The figures stated before
+still hold: 152 cycles per channel-symbol and a capacity of 126 at LANES 4
+(195 and 110 cycles at LANES 3 and 6 in `tests/lanes`), 16 and 2 prefilter
+cycles a record and zero record, and the restart's 512 cycles, all checked
+by the bench and unit benches. Run 15 is signed off with SIGNOFF PASS and
+all ten own checks (`runs/run15.rst`) after a third ECO round, which the
+Makefile now runs: the second round's sign-off missed setup by 0.460 ns
+behind a buffer that the round had sized on an estimated wire. `make
+reports` on run 15 gives spi_csn's removal check +0.215 ns and spi_miso
+changing 2.16 to 6.79 ns after the spi_sck edge (`doc/integration.rst`,
+Revision 1.2.3). Every step of `flow/eco.tcl` runs in each round, so no ECO
+script or patch is left outside the build.
 
 Revision 1.2.2 (slot tag across a port reset, frame errors in one cycle),
 closed: two defects of revision 1.2.1, each with bench checks that fail on
@@ -109,7 +138,7 @@ synthesis now keeps for the ingress FIFO's top pointer bit. Every ECO step
 of `flow/eco.tcl` runs on this database, so no ECO script or patch is left
 outside the build.
 
-Revision 1.2.2, open (`doc/design_review.rst`, B1 and B4;
+Revision 1.2.3, open (`doc/design_review.rst`, B1 and B4;
 `doc/integration.rst`, Known weaknesses):
 - rx_frame held high over three or more bytes cuts an instant at each byte,
   and the zero completions fill the ingress FIFO and can wrap the
@@ -117,12 +146,17 @@ Revision 1.2.2, open (`doc/design_review.rst`, B1 and B4;
   restart; the scheduler needs back-pressure on the ingress for this.
 - CTRL = 0x0004 written over 0x0001 starts BIST but releases the datapath
   reset for one core_clk cycle first.
-- Setup margin at slow is +0.077 ns, against +0.213 ns in release 1.2;
-  the limit is met, and the worst paths are listed in `runs/run14.rst`.
-- The worst EM row is back on the Metal1 follow-pin at y = 1,009 um (0.643
-  of the limit; it passes).
-- The kit's extra DRC rules, `make views` and `make reports` were not run
-  on run 14's database.
+- Setup margin at slow is +0.088 ns, against +0.213 ns in release 1.2;
+  the limit is met, and the worst paths are listed in `runs/run15.rst`.
+- Each ECO round sizes the buffers it adds on estimated wires, so a round
+  can leave a miss that only the next sign-off shows; run 15 needed a third
+  round for this, and a future change may need another.
+- The worst EM row is on the Metal1 follow-pin at y = 1,009 um (0.496 of
+  the limit; it passes).
+- The bench's twelve runs took 48 s together in run 15's sign-off, over the
+  40 s that the tool advises.
+- The kit's extra DRC rules and `make views` were not run on run 15's
+  database.
 
 Revision 1.2.1 (board-port repair), closed: five defects of release 1.2,
 each with a bench check that fails on 1.2's RTL and passes on the repair
@@ -224,7 +258,8 @@ kit's extra DRC rules on the final GDS, clean (`runs/closure.rst`); release
 same database (`runs/release_1_0.rst`).
 
 Open in the sign-off: nothing (there is no `signoff/pending`), for releases
-1.0, 1.1 and 1.2 and for revisions 1.2.1 (run 13) and 1.2.2 (run 14).
+1.0, 1.1 and 1.2 and for revisions 1.2.1 (run 13), 1.2.2 (run 14) and 1.2.3
+(run 15).
 The known weaknesses below stay.
 
 The specification's layer rule (signal and clock nets on Metal1 to Metal5
@@ -240,7 +275,7 @@ closure run's GDS and on release 1.1's (863 rules, clean on both).
 The DRC rows above say which rule set each figure comes from.
 
 Known weaknesses (`doc/integration.rst`, Known weaknesses):
-- Revision 1.2.2: the open items above.
+- Revision 1.2.3: the open items above.
 - Carrier acquisition (revision 1.1): the missed targets and the cost for
   aligned and locked starts above.
 - In releases 1.0 and 1.1 scan chain 6 (port_clk) holds 993 flops, so a
@@ -250,12 +285,12 @@ Known weaknesses (`doc/integration.rst`, Known weaknesses):
 - The worst EM row of 1.1 and 1.2 (0.829 and 0.747 of the limit) and the
   worst static drop lay where clusters of the core_clk tree's
   sg13g2_buf_16 and dummy loads sit on one follow-pin. In run 13 the worst
-  EM row was 0.463 near the east edge; in run 14 it is 0.643 on that
-  follow-pin again, and the worst drops lie at the core_clk tree's buffers
-  near y = 1,010 um. The grid change stays later work.
-- The bench's twelve runs took 40 s together in run 14's sign-off (49 s in
-  run 13's), at the 40 s that the tool advises; the resets under a held
-  slot_sync added about 3 s.
+  EM row was 0.463 near the east edge; in run 15 it is 0.496 on that
+  follow-pin again (0.643 in run 14), and the worst drops lie at the
+  core_clk tree's buffers near y = 1,010 um. The grid change stays later
+  work.
+- The bench's twelve runs took 48 s together in run 15's sign-off (40 s in
+  run 14's, 49 s in run 13's), over the 40 s that the tool advises.
 - The power-grid sizing current of the specification (100 mA) lies above the
   measured 34.7 mA per rail; the EM check uses the measured ir currents, as
   the requirement states.
@@ -268,6 +303,44 @@ Known weaknesses (`doc/integration.rst`, Known weaknesses):
 - The Liberty views write the supply pins as plain inputs, and the LVS
   netlist of `make views` has not been read by an LVS tool here (the
   sign-off's lvs stands).
+
+## Revision 1.2.3
+
+Revision 1.2.3 is the RTL of commit 5e33b3e, laid out once from synthesis
+as run 15 (03:49 to 05:38 UTC on 15 cores, four flow threads, two ECO
+rounds, without a stop). The sign-off of that database, at commit 2fdd755,
+failed setup alone (`runs/run15.rst`). The third ECO round of commit
+a40e521 ran on it (05:59 to 06:21), and `make signoff RECORD=1` in a
+checkout of a40e521 (06:27 to 06:57) signed it off; the repository holds
+that `runs/signoff.csv`.
+The sign-off's lock check ran in the main checkout (`signoff lock`: LOCK
+PASS), since the run's own checkout had no lock to compare.
+
+| target | run 15 |
+|---|---|
+| sign-off | SIGNOFF PASS at horsefly_rx, 28 checks, the record written |
+| own checks | 10 of 10 pass |
+| scan | eight chains of 722 or 723 flops (bound 730), 723 shift cycles per pattern load (28.9 us at 25 MHz), lockup latches in chains 2 (spi_sck to core_clk) and 7 (port_clk to core_clk) |
+| setup / hold | +0.088 ns at slow_1p08V_125C / +0.100 ns at fast_1p32V_m40C, worst of the four modes; shift boundaries +15.5 ns / +17.8 ns |
+| SPI pins (`make reports`) | spi_miso changes 2.16 to 6.79 ns after the spi_sck edge; spi_csn removal +0.215 ns, recovery +55.1 ns; spi_mosi hold +0.165 ns |
+| power, IR, EM | 46.10 mW; VDD 0.338%, VSS 0.237%; worst 0.496 of the EM limit |
+| DRC, LVS, gate simulation | pass, pass, 24 of 24 items |
+
+For chip integration the pins, pads, outline and bonding table stay as
+1.2's (the table regenerated from eco3 differs only in its header). A host
+sees one change (`doc/integration.rst`, Revision 1.2.3): a frame under way
+when rst_n falls is ignored until spi_csn rises. The scan chains hold 722
+or 723 flops, and a pattern load takes 723 shift cycles. Not run on this
+database: `make views`, the extra DRC rules and a release run.
+
+CI (`.ci/run` with an empty HOME, on a fresh clone of 5b7264a, whose inputs
+of every CI check equal this database's) passed its 14 checks in 15
+minutes (06:59 to 07:14), beside no other run.
+
+To rebuild run 15: clone the repository at commit a40e521 or later, make
+`build/` an empty folder (or a link to one), and run `make signoff
+RECORD=1` (about 2 h 40 min on 15 cores from synthesis through three ECO
+rounds to the sealed GDS and the sign-off, by run 15's stage times).
 
 ## Revision 1.2.2
 
@@ -517,7 +590,7 @@ check of this project (its configuration is `signoff/horsefly_rx.toml`).
 |---|---|
 | `.ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make ci` | model checks, case agreement, unit benches, LANES cycle counts, four-state reset check, the own checks' and the fill script's self-tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its checks, the floorplan check and `signoff run --early` |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds` | the flow to that stage in `build/flow/`, `gds` through the two ECO rounds; a stage reruns when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds` | the flow to that stage in `build/flow/`, `gds` through the three ECO rounds; a stage reruns when the content of its inputs changes |
 | `make check-floorplan`, `make early` | the floorplan check and the early sign-off on the placed database |
 | `scripts/check_clocks DB SDC [SLOW.spef FAST.spef]` | insertion delay per clock pad |
 | `scripts/check_trunks ROUTED.def TECH.lef` | clock trunks at twice the minimum width |
@@ -530,8 +603,8 @@ check of this project (its configuration is `signoff/horsefly_rx.toml`).
 | `make bonding-table` | `doc/bonding_table.csv` and `.rst` from the final database, stopping on a pad count that differs from the specification |
 | `scripts/check_lvs_netlist CDL DATABASE` | the LVS netlist's instances and ports against the database |
 | `scripts/compare_gds A.gds B.gds` | two GDS files record by record: equal but for the dates of library and structure headers, or the first other difference |
-| `make eco` | two rounds of the ECO stage (`flow/eco.tcl`) on the routed database, each against the sign-off parasitics of its input, into the flow variants `eco` and `eco2`, then the sealed and filled GDS |
-| `make signoff [RECORD=1 \| RELEASE=1]` | the flow and the ECO rounds to the sealed and filled GDS, the whole `signoff run` (`--record` renews runs/signoff.csv; `--release` applies the release bars against that record, so it is a separate, later run) and the project's own checks, on `eco2` |
+| `make eco` | three rounds of the ECO stage (`flow/eco.tcl`) on the routed database, each against the sign-off parasitics of its input, into the flow variants `eco`, `eco2` and `eco3`, then the sealed and filled GDS |
+| `make signoff [RECORD=1 \| RELEASE=1]` | the flow and the ECO rounds to the sealed and filled GDS, the whole `signoff run` (`--record` renews runs/signoff.csv; `--release` applies the release bars against that record, so it is a separate, later run) and the project's own checks, on `eco3` |
 | `tests/checks/run.sh`, `tests/fill/run.sh` | the own checks and the fill script, each shown failing on bad inputs |
 | `openroad -python -exit tests/checks/spoil_layers.py DB OUT` | a copy of a routed database with one signal segment moved to TopMetal2, on which `scripts/check_layers` must fail |
 | `tests/scan/run.sh [NETLIST]` | shift simulation through the eight scan chains of the final netlist, with the three clock pads driven from one tester edge in five skews (2 ns apart either way) |
