@@ -12,9 +12,11 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core ring, joined to the vdd and vss pads
+# core ring, joined to the vdd and vss pads; the vertical sides are on
+# TopMetal1 and the horizontal ones on TopMetal2, where the kit's rule TM2.bR
+# asks 5.0 um beside a line over 5.0 um wide along a run of over 50 um
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 3.0 -core_offsets 4.0 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings {3.0 5.0} -core_offsets 4.0 -connect_to_pads
 
 # rows and straps
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
