@@ -1,7 +1,8 @@
 #!/bin/sh
 # the own checks (EM, utilization, LVS netlist, layers, GDS comparison, scan
-# chains), each on a small database or file built here, and the bonding table
-# on the committed pad list, must pass as built and fail on a spoiled copy
+# chains, TopMetal2 spacing), each on a small database or file built here, and
+# the bonding table on the committed pad list, must pass as built and fail on a
+# spoiled copy
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/checks
@@ -226,6 +227,26 @@ holds chains_reset_low "MISS  lockup latch u_chain0_lockup_3 on scan chain 0 has
 expect 2 chains_no_clock_pad scripts/check_chains $out/scan_no_clock_pad.odb
 holds chains_no_clock_pad "no pad instance u_pad_spi_sck"
 expect 2 chains_missing scripts/check_chains $out/none.odb
+
+# two TopMetal2 bars 15 um wide: 5 um apart over 100 um, 3 um apart over
+# 40 um (a run of 50 um or less), 3 um apart over 100 um (TM2.bR), and bars
+# on TopMetal1 alone
+bars() {
+    klayout -zz -r $here/tm2_bars.py -rd output=$out/tm2_$1.gds -rd gap=$2 -rd run=$3 ${4:+-rd layer=$4}
+}
+bars apart 5 100
+bars short 3 40
+bars close 3 100
+bars none 3 100 126
+expect 0 tm2_wide_apart scripts/check_tm2_wide $out/tm2_apart.gds $out/tm2_wide_apart
+holds tm2_wide_apart "check_tm2_wide: passed"
+expect 0 tm2_wide_short scripts/check_tm2_wide $out/tm2_short.gds $out/tm2_wide_short
+expect 1 tm2_wide_close scripts/check_tm2_wide $out/tm2_close.gds $out/tm2_wide_close
+holds tm2_wide_close "MISS 2 Metal7 > 5.0um with runlength > 50.0um spacing to unrelated m7 < 5 (TM2.bR)"
+holds tm2_wide_close "at 0 13 100 15 um"
+expect 2 tm2_wide_no_topmetal2 scripts/check_tm2_wide $out/tm2_none.gds $out/tm2_wide_none
+holds tm2_wide_no_topmetal2 "no TopMetal2 shape"
+expect 2 tm2_wide_missing scripts/check_tm2_wide $out/none.gds $out/tm2_wide_missing
 
 [ $status -eq 0 ] && echo "checks: all passed" || echo "checks: FAILED"
 exit $status
