@@ -241,7 +241,11 @@ from them with the core centred.
 When the outline is fixed from the measured area, only those four lines
 change.
 The rows snap to the 3.78 um row grid, so the core starts at y = 362.88 um
-and is 1406.16 um tall.
+and is 1364.58 um tall (361 rows).
+The core ring's outer edge lies 39 um outside the core on the south and
+north sides (4 + 15 + 5 + 15 um) and 37 um on the east and west sides
+(4 + 15 + 3 + 15 um), so it stays 3.88 um clear of the I/O cells on the
+south side and 1.54 um on the north side.
 
 Pad ring
 --------
@@ -369,9 +373,11 @@ The grid is in ``flow/pdn.tcl``.
      - layer
      - width
      - pitch
-   * - core ring, VDD and VSS, joined to the six vdd and six vss pads
-     - TopMetal1 and TopMetal2
-     - 15 um, 3 um apart, 4 um off the core
+   * - core ring, VDD (outer) and VSS (inner), joined to the pads
+     - TopMetal1 (east and west sides) and TopMetal2 (south and north
+       sides)
+     - 15 um, 4 um off the core; 3 um apart on TopMetal1, 5 um apart on
+       TopMetal2 (rule TM2.bR)
      -
    * - vertical straps
      - TopMetal1
@@ -391,6 +397,25 @@ The grid is in ``flow/pdn.tcl``.
      - 20 um per net
 
 VDD! and VDDARRAY! are both joined to VDD.
+
+The kit's rule TM2.bR asks for 5.0 um beside a TopMetal2 line wider than
+5.0 um along a parallel run of more than 50 um, so the ring's TopMetal2
+sides stand 5 um apart; TopMetal1 has no such rule, and its sides keep
+3 um. ``scripts/check_tm2_wide`` holds the sealed GDS to the rule in
+``make signoff`` (``verification.rst``, Checks beside the testbench).
+
+pdngen draws a strap from the supply rails of each I/O cell towards the
+ring (``-connect_to_pads``).
+On the east and west sides these straps run on TopMetal2 across the ring's
+TopMetal1 sides and join them through TopVia2.
+On the south and north sides they run on TopMetal2, the layer of the ring's
+sides there, and pdngen stops them 2 um short of the ring, so they join
+nothing.
+The core ring therefore takes its supply from the pad ring's abutted rails
+on the east and west sides alone: vdd_n0, vss_n0, vdd_n1 and vss_n1 feed it
+through the pad ring's rails around the north corners.
+The sign-off's ir check feeds each net at the pads' pins and includes those
+rails.
 
 Sizing.
 The first estimate of the core's power is 60 to 120 mW at 1.2 V, so the
@@ -459,6 +484,10 @@ middle of the core, with the TopMetal2 straps left out:
 
 The sum is 14.8 mV, 1.24% of 1.2 V, under the 1.6% limit.
 At 1.25 times the peak it is 18.5 mV, 1.54%, under 2%.
+This estimate was made before layout: the drawn ring's north side is
+TopMetal2 alone, and the north pads reach it through the pad ring's rails
+and the east and west sides (above); the sign-off's ir check reads the
+drawn grid (Supply currents and margins below).
 
 Supply currents and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1623,6 +1652,15 @@ Revision 1.2.3 has the following known weaknesses, those of 1.1, 1.2,
      - The acquisition added 4,237 cells without buffers, above the 1,500
        to 3,000 that the plan allowed.
      - ``specification.rst``, RTL freeze
+   * - pad straps of the north and south sides
+     - pdngen stops the TopMetal2 straps from the I/O cells of the north and
+       south sides 2 um short of the core ring's TopMetal2 sides, so they
+       join nothing, and the core ring takes its supply from the pad ring
+       on the east and west sides alone. vdd_n0, vss_n0, vdd_n1 and vss_n1
+       feed it through the pad ring's rails around the north corners. The
+       sign-off's ir check includes those rails. This holds for every
+       release and revision so far; the straps are left as drawn.
+     - Power grid above
    * - EM at the clock tree's centre
      - In 1.1 and 1.2 the worst EM row (0.829 and 0.747 of the limit) and
        the worst static drop lay on the follow-pin at y = 1009.26 um, where

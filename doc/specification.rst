@@ -976,6 +976,10 @@ pins (VDD!, VDDARRAY!, VSS!) in a macro grid.
 Strap widths and via arrays are sized so that every wire and via stays under
 60% of the technology LEF's DC limit at 1.25 times the peak current, and the
 static drop stays under 1.6% at peak (2% at 1.25 times peak).
+Every TopMetal2 shape keeps the kit's rule TM2.bR, 5.0 um beside a line
+wider than 5.0 um along a parallel run of more than 50 um, so the ring's
+TopMetal2 sides stand 5 um apart; ``scripts/check_tm2_wide`` holds the
+sealed GDS to it in ``make signoff``.
 
 Clock trees
 -----------

@@ -508,6 +508,19 @@ Checks beside the testbench
        netlist, and the lengths must add up to every scan flop
      - ``tests/scan/self_test.sh``: a copy of the netlist with each lockup
        latch bypassed must fail, with every bypassed chain named
+   * - ``scripts/check_tm2_wide``
+     - the TopMetal2 shapes of the sealed GDS, flattened into one cell,
+       under the kit's Magic rules in style drc(full), among them TM2.bR
+       (5.0 um beside a line wider than 5.0 um along a run of more than
+       50 um); the kit's KLayout deck passes two such lines 3 um apart, as
+       its rule measures the space from the layer's own wide part;
+       ``make signoff`` runs it after the sign-off
+     - ``tests/checks/run.sh``: two 15 um TopMetal2 bars 3 um apart over
+       100 um must fail with TM2.bR, while 5 um apart over 100 um and 3 um
+       apart over 40 um pass; a GDS without TopMetal2 and a missing file
+       exit with 2. The TopMetal2 shapes of the floorplan before commit
+       2ab65cb (ring sides 3 um apart) gave 8 marker boxes, those after it
+       none
 
 The sign-off tool's gate simulation ran the ten runs of that time on the synthesized and
 the final netlist of run 05, from three random starts and from all ones,
