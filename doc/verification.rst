@@ -509,8 +509,10 @@ Checks beside the testbench
      - ``tests/scan/self_test.sh``: a copy of the netlist with each lockup
        latch bypassed must fail, with every bypassed chain named
    * - ``scripts/check_tm2_wide``
-     - the TopMetal2 shapes of the sealed GDS, flattened into one cell,
-       under the kit's Magic rules in style drc(full), among them TM2.bR
+     - the TopMetal2 shapes of the sealed GDS, with the passivation
+       openings and pad marks (Passiv, dfpad) by which the rules tell bond
+       pads, flattened into one cell, under the kit's Magic rules in style
+       drc(full), among them TM2.bR
        (5.0 um beside a line wider than 5.0 um along a run of more than
        50 um); the kit's KLayout deck passes two such lines 3 um apart, as
        its rule measures the space from the layer's own wide part;
@@ -520,7 +522,8 @@ Checks beside the testbench
        apart over 40 um pass; a GDS without TopMetal2 and a missing file
        exit with 2. The TopMetal2 shapes of the floorplan before commit
        2ab65cb (ring sides 3 um apart) gave 8 marker boxes, those after it
-       none
+       none. Without the pad marks, the bond pads failed Slt.c (TopMetal2
+       wider than 30 um without slots, pads excepted)
 
 The sign-off tool's gate simulation ran the ten runs of that time on the synthesized and
 the final netlist of run 05, from three random starts and from all ones,

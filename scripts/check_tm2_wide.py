@@ -1,11 +1,15 @@
 # klayout -zz -r check_tm2_wide.py -rd input=GDS -rd output=GDS: the TopMetal2
-# shapes (drawing, pin and fill) of the input's top cell, flattened into one
-# cell of the same name; run by scripts/check_tm2_wide
+# shapes (drawing, pin and fill) of the input's top cell, with the passivation
+# openings and pad marks by which the kit's Magic rules tell bond pads, all
+# flattened into one cell of the same name; run by scripts/check_tm2_wide
 import sys
 
 import pya
 
-LAYERS = [(134, 0), (134, 2), (134, 22)]
+TOPMETAL2 = [(134, 0), (134, 2), (134, 22)]
+# Passiv and dfpad
+PAD_MARKS = [(9, 0), (41, 0)]
+LAYERS = TOPMETAL2 + PAD_MARKS
 
 source = pya.Layout()
 source.read(input)
@@ -23,7 +27,7 @@ for layer, datatype in LAYERS:
     region = pya.Region(top.begin_shapes_rec(index)) if index is not None else pya.Region()
     cell.shapes(flat.layer(layer, datatype)).insert(region)
     counts.append('%d/%d %d' % (layer, datatype, region.count()))
-if sum(int(text.split()[1]) for text in counts) == 0:
+if sum(int(text.split()[1]) for text in counts[:len(TOPMETAL2)]) == 0:
     print('check_tm2_wide: no TopMetal2 shape in %s' % input)
     sys.exit(2)
 flat.write(output)

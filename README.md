@@ -583,7 +583,7 @@ Stage times and report lines are in `runs/release_1_0.rst`.
 
 The tools are those of the machine: OpenROAD-flow-scripts (`$FLOW_HOME`),
 the IHP SG13G2 kit (`$PDK_ROOT`), Yosys, Verilator, Icarus Verilog, KLayout,
-Python 3 with NumPy, and the sign-off command `signoff`, which judges every
+Magic, Python 3 with NumPy, and the sign-off command `signoff`, which judges every
 check of this project (its configuration is `signoff/horsefly_rx.toml`).
 
 | command | what it does |
@@ -597,6 +597,7 @@ check of this project (its configuration is `signoff/horsefly_rx.toml`).
 | `scripts/check_em IR DATABASE TECH.lef` | EM of every supply wire and via from the sign-off ir current files |
 | `scripts/check_utilization DATABASE` | the outline (die 3,220 x 2,088 um, core 2,500 x 1,368 um) and cells and macros over the core at most 60%, with the difference from the 52% that fixed the outline |
 | `scripts/check_layers DATABASE` | no signal or clock wire or via on TopVia2 or TopMetal2, port pins there only on their bond pads |
+| `scripts/check_tm2_wide GDS [FOLDER]` | the TopMetal2 shapes of a GDS under the kit's Magic rules (style drc(full)), among them TM2.bR, 5.0 um beside a line wider than 5.0 um along a run of more than 50 um, which the kit's KLayout deck does not find |
 | `make drc-extra` | the kit's DRC deck with its extra rules on the sealed GDS, which the sign-off leaves out |
 | `make views` | the hand-off views from the final database into `build/views`: GDS, die LEF, Liberty per corner, netlists with and without supply pins, SPEF per corner, the four mode SDCs and the LVS netlist (`doc/integration.rst`, Hand-off views) |
 | `make reports` | timing per mode and corner, IR and EM of the final database into `build/reports` |
