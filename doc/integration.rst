@@ -8,6 +8,22 @@ synthesis, floorplan, power grid, scan insertion and placement.
 Pins and timing at the pins are specified in ``interface.rst``, the
 floorplan regions and the modes in ``specification.rst``.
 
+Revision 1.2.4
+--------------
+
+Revision 1.2.4 sets the core ring's TopMetal2 sides (south and north) 5 um
+apart for the kit's rule TM2.bR (Power grid below) and is laid out again
+from the floorplan (run 16, ``runs/run16.rst``). The RTL, pins, pads,
+outline, bonding table, macros, clocks and modes are those of 1.2.3; the
+ring's outer (VDD) TopMetal2 sides lie 2 um further out, at y = 323.88 to
+338.88 um and 1751.46 to 1766.46 um. The databases of releases 1.0, 1.1
+and 1.2 and of revisions 1.2.1 to 1.2.3 have those sides 3 um apart and
+break TM2.bR at the middle of both sides.
+
+Setup at slow is +0.016 ns and hold at fast +0.101 ns, worst of the four
+modes (run 16). ``make reports`` on run 16 gives spi_miso setup +50.2 ns and
+hold +2.11 ns against the interface's window, and spi_mosi hold +0.161 ns.
+
 Revision 1.2.3
 --------------
 
@@ -408,9 +424,10 @@ pdngen draws a strap from the supply rails of each I/O cell towards the
 ring (``-connect_to_pads``).
 On the east and west sides these straps run on TopMetal2 across the ring's
 TopMetal1 sides and join them through TopVia2.
-On the south and north sides they run on TopMetal2, the layer of the ring's
-sides there, and pdngen stops them 2 um short of the ring, so they join
-nothing.
+On the south side they run on TopMetal2, the layer of the ring's side
+there, and pdngen stops them 2 um short of the ring, so they join nothing.
+On the north side, where the ring's outer side ends 1.54 um from the I/O
+cells, pdngen draws none.
 The core ring therefore takes its supply from the pad ring's abutted rails
 on the east and west sides alone: vdd_n0, vss_n0, vdd_n1 and vss_n1 feed it
 through the pad ring's rails around the north corners.
@@ -1606,8 +1623,8 @@ round, and the clock slew at the typical corner is 111.5 ps.
 Known weaknesses
 ----------------
 
-Revision 1.2.3 has the following known weaknesses, those of 1.1, 1.2,
-1.2.1 and 1.2.2 included:
+Revision 1.2.4 has the following known weaknesses, those of 1.1, 1.2,
+1.2.1, 1.2.2 and 1.2.3 included:
 
 .. list-table::
    :header-rows: 1
@@ -1653,10 +1670,10 @@ Revision 1.2.3 has the following known weaknesses, those of 1.1, 1.2,
        to 3,000 that the plan allowed.
      - ``specification.rst``, RTL freeze
    * - pad straps of the north and south sides
-     - pdngen stops the TopMetal2 straps from the I/O cells of the north and
-       south sides 2 um short of the core ring's TopMetal2 sides, so they
-       join nothing, and the core ring takes its supply from the pad ring
-       on the east and west sides alone. vdd_n0, vss_n0, vdd_n1 and vss_n1
+     - pdngen stops the TopMetal2 straps from the I/O cells of the south
+       side 2 um short of the core ring's TopMetal2 side, so they join
+       nothing, and draws none on the north side, and the core ring takes
+       its supply from the pad ring on the east and west sides alone. vdd_n0, vss_n0, vdd_n1 and vss_n1
        feed it through the pad ring's rails around the north corners. The
        sign-off's ir check includes those rails. This holds for every
        release and revision so far; the straps are left as drawn.

@@ -271,9 +271,21 @@ Area is the flow's design area (cells and macros) and its share of the core.
      - 0
      - 0 router, drc and lvs pass
      - 815,422 cells (54.98% with macros)
+   * - 16 (revision 1.2.4)
+     - RTL of 5e33b3e, ring spacing of 2ab65cb
+     - 4
+     - floorplan (TopMetal2 ring sides 5 um apart) to the sealed GDS of
+       variant eco3, whole sign-off run with record: SIGNOFF PASS
+     - +0.016 (sign-off)
+     - 0.000
+     - +0.101
+     - 0
+     - 0 router, drc and lvs pass; TopMetal2 under the kit's Magic rules
+       pass
+     - 815,321 cells (54.98% with macros)
 
 Records: ``run01.rst``, ``run02.rst``, ``run03.rst``, ``run05.rst``,
 ``run06.rst``, ``run07.rst``, ``run08.rst``, ``closure.rst``, ``release_1_0.rst``,
 ``run09.rst``, ``run10.rst``, ``release_1_1.rst``, ``run11.rst``, ``release_1_2.rst``,
-``run12.rst``, ``run13.rst``, ``run14.rst``, ``run15.rst``.
+``run12.rst``, ``run13.rst``, ``run14.rst``, ``run15.rst``, ``run16.rst``.
 Run 04 built clock trees on run 03 and is described in ``run05.rst``.
