@@ -12,17 +12,20 @@ buffers; 32,100 in release 1.0) and eight SRAM macros,
 flat inside a 64-pad ring, built with OpenROAD-flow-scripts and the Tcl hooks
 in `flow/`.
 
-![The final database of revision 1.2.3 (run 15 after three ECO rounds)](runs/pictures/run15_eco3.png)
+![The final database of revision 1.2.4 (run 16 after three ECO rounds)](runs/pictures/run16_eco3.png)
 
-The head of this repository is **revision 1.2.3**, which repairs the SPI
-target of revision 1.2.2, where a frame cut by rst_n was taken as a new one
-(Revision 1.2.3 below).
+The head of this repository is **revision 1.2.4**, which sets the core
+ring's TopMetal2 sides 5 um apart for the kit's rule TM2.bR, 3 um apart in
+every earlier database (Revision 1.2.4 below); its RTL is that of revision
+1.2.3, which repairs the SPI target of revision 1.2.2, where a frame cut by
+rst_n was taken as a new one (Revision 1.2.3 below).
 Revision 1.2.2 repaired two defects of revision 1.2.1 at the board port,
 and its run 14 stays in `runs/run14.rst`; revision 1.2.1 repaired five
 defects of release 1.2 (`runs/run13.rst`).
-The database of 1.2.3 is run 15, laid out from synthesis with three ECO
-rounds and signed off at commit a40e521 with SIGNOFF PASS and all ten own
-checks passing; it is not a release.
+The database of 1.2.4 is run 16, laid out from the floorplan with three
+ECO rounds and signed off at commit f3b0e1e with SIGNOFF PASS and all
+eleven own checks passing; it is not a release. Run 15 (revision 1.2.3,
+a40e521) stays in `runs/run15.rst`.
 Three releases stand in this repository, all signed off and released.
 **Release 1.2** is commit fd0b42c (Release 1.2 below): it balances the
 eight scan chains across the three clock domains, 708 flops each with a
@@ -50,32 +53,33 @@ The outline of 1.0 stays: core 2.50 x 1.368 mm, die 3.22 x 2.088 mm
 fills 54.56% of it.
 Every figure below names its release or run; the release 1.1 figures come
 from its release run and equal run 10's, the release 1.2 figures from its
-release run, equal to run 11's, and the revision 1.2.3 figures from run
-15's recorded sign-off (`runs/run15.rst`, `runs/signoff.csv`).
+release run, equal to run 11's, and the revision 1.2.4 figures from run
+16's recorded sign-off (`runs/run16.rst`, `runs/signoff.csv`).
 
-| target | specification | release 1.0 (closure run, d532a26) | release 1.1 (release run of e6f516f, the database of run 10) | release 1.2 (release run of 7069c1e, the database of run 11) | revision 1.2.3 (run 15, a40e521) |
+| target | specification | release 1.0 (closure run, d532a26) | release 1.1 (release run of e6f516f, the database of run 10) | release 1.2 (release run of 7069c1e, the database of run 11) | revision 1.2.4 (run 16, f3b0e1e) |
 |---|---|---|---|---|---|
-| core_clk | 115.2 MHz (8.68 ns) | setup +0.206 ns at slow_1p08V_125C, worst of the four modes | setup +0.263 ns at slow_1p08V_125C, worst of the four modes | setup +0.213 ns at slow_1p08V_125C, worst of the four modes | setup +0.088 ns at slow_1p08V_125C, worst of the four modes (func, capture and mbist) |
-| hold | no negative slack | +0.094 ns at fast_1p32V_m40C | +0.101 ns at fast_1p32V_m40C | +0.100 ns at fast_1p32V_m40C; shift boundaries +18.0 ns | +0.100 ns at fast_1p32V_m40C; shift boundaries +15.5 ns setup, +17.8 ns hold |
+| core_clk | 115.2 MHz (8.68 ns) | setup +0.206 ns at slow_1p08V_125C, worst of the four modes | setup +0.263 ns at slow_1p08V_125C, worst of the four modes | setup +0.213 ns at slow_1p08V_125C, worst of the four modes | setup +0.016 ns at slow_1p08V_125C, worst of the four modes (func, capture and mbist) |
+| hold | no negative slack | +0.094 ns at fast_1p32V_m40C | +0.101 ns at fast_1p32V_m40C | +0.100 ns at fast_1p32V_m40C; shift boundaries +18.0 ns | +0.101 ns at fast_1p32V_m40C; shift boundaries +15.5 ns setup, +17.8 ns hold |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | no pin over |
-| clock slew | at most 150 ps | 111.5 ps at typ_1p20V_25C | 69.4 ps at typ_1p20V_25C | 55.8 ps at typ_1p20V_25C | 56.2 ps at typ_1p20V_25C |
+| clock slew | at most 150 ps | 111.5 ps at typ_1p20V_25C | 69.4 ps at typ_1p20V_25C | 55.8 ps at typ_1p20V_25C | 63.1 ps at typ_1p20V_25C |
 | channel capacity | 96 channels or more | 126 (152 cycles per channel-symbol) | 126 (152 cycles per channel-symbol) | 126 (152 cycles per channel-symbol) | 126 (152 cycles per channel-symbol) |
-| cells | about 32,000; 1.1 about 1,500 to 3,000 more | 32,130 without buffers (41,039 with) at RTL freeze | 36,367 without buffers (46,558 with) at RTL freeze 1.1, 4,237 more | 36,367 without buffers at RTL freeze 1.1, the same netlist | 47,291 at synthesis as the sign-off counts them, 114 fewer than run 14's 47,405 |
-| bench | every run passes | 12 of 12 runs, 33.0 s | 12 of 12 runs, 31.8 s in the release run (47 s in run 10's, 19 s alone) | 12 of 12 runs, 31.5 s in run 11 | 12 of 12 runs, 48 s together in the recorded sign-off run |
+| cells | about 32,000; 1.1 about 1,500 to 3,000 more | 32,130 without buffers (41,039 with) at RTL freeze | 36,367 without buffers (46,558 with) at RTL freeze 1.1, 4,237 more | 36,367 without buffers at RTL freeze 1.1, the same netlist | 47,291 at synthesis as the sign-off counts them, run 15's netlist |
+| bench | every run passes | 12 of 12 runs, 33.0 s | 12 of 12 runs, 31.8 s in the release run (47 s in run 10's, 19 s alone) | 12 of 12 runs, 31.5 s in run 11 | 12 of 12 runs, 38 s together in the recorded sign-off run |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | 99.5% of lines, 98.2% of branches | 99.5% of lines, 98.2% of branches | 99.4% of lines, 97.8% of branches |
 | mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 control | 28 of 30, 20 of 20 control; the acquisition's 12 targeted mutants all caught | 28 of 30, 20 of 20 control | 28 of 30, 20 of 20 control |
 | utilization | the outline of 52% at 1.0's RTL freeze, at most 60% | 52.38% routed, cells and macros over the core | 54.56%, +2.56 points from 52% | 54.51%, +2.51 points from 52% | 54.98%, +2.98 points from 52% |
-| insertion delay | at most 3.5 ns per clock pad | core_clk 3.234, port_clk 2.578, spi_sck 1.878 ns | core_clk 3.255, port_clk 2.521, spi_sck 1.852 ns | core_clk 3.287, port_clk 2.556, spi_sck 1.875 ns | core_clk 3.408, port_clk 2.584, spi_sck 1.867 ns |
+| insertion delay | at most 3.5 ns per clock pad | core_clk 3.234, port_clk 2.578, spi_sck 1.878 ns | core_clk 3.255, port_clk 2.521, spi_sck 1.852 ns | core_clk 3.287, port_clk 2.556, spi_sck 1.875 ns | core_clk 3.411, port_clk 2.582, spi_sck 1.868 ns |
 | power | workload over four symbol periods | 41.77 mW at typ_1p20V_25C | 44.23 mW at typ_1p20V_25C | 43.42 mW at typ_1p20V_25C | 46.10 mW at typ_1p20V_25C |
 | static IR drop | at most 1.6% | VDD 0.31%, VSS 0.22% | VDD 0.38%, VSS 0.25% | VDD 0.36%, VSS 0.23% | VDD 0.34%, VSS 0.24% |
-| EM at 1.25 x current | under 60% of the DC limit | worst 0.450 of the limit (Metal1) | worst 0.829 of the limit (Metal1) | worst 0.747 of the limit (Metal1) | worst 0.496 of the limit (Metal1) |
+| EM at 1.25 x current | under 60% of the DC limit | worst 0.450 of the limit (Metal1) | worst 0.829 of the limit (Metal1) | worst 0.747 of the limit (Metal1) | worst 0.495 of the limit (Metal1) |
 | DRC, main rules | clean | pass on the sealed and filled GDS | pass on the sealed and filled GDS | pass on the sealed and filled GDS | pass on the sealed and filled GDS |
 | DRC, extra rules | clean | pass, 863 rules, 0 markers outside the kit's black boxes (`make drc-extra`) | pass, 863 rules, 0 markers outside the kit's black boxes (the configuration of `make drc-extra` on the release GDS) | pass, 863 rules, 0 markers outside the kit's black boxes (`make drc-extra` on run 11's GDS, equal to the release GDS but for dates) | not run on this GDS |
+| TopMetal2, rule TM2.bR | the kit's rules | broken: the core ring's TopMetal2 sides 3 um apart, as `flow/pdn.tcl` drew them up to revision 1.2.3; not checked at the release | broken, the same ring | broken, the same ring | pass (`scripts/check_tm2_wide`, the kit's Magic rules) |
 | LVS | clean | pass | pass | pass | pass |
 | gate simulation | every run on both netlists | 24 of 24 items | 24 of 24 items | 24 of 24 items | 24 of 24 items |
 | equivalence, crossings | proved, listed | pass | pass | pass (crossings do not search shift mode) | pass (crossings do not search shift mode) |
 | scan | eight chains shift | all eight, 5,258 flops | all eight, 5,664 flops (chain 6: 993) | all eight, 5,664 flops, 708 per chain, five pad skews; a netlist without its lockup latches fails | all eight, 5,781 flops, 722 or 723 per chain, five pad skews; a netlist without its lockup latches fails |
-| layers | signal and clock nets on Metal1 to TopMetal1, TopMetal2 supply only | pass | pass, 49,482 routed signal and clock nets | pass | pass, 49,950 routed signal and clock nets |
+| layers | signal and clock nets on Metal1 to TopMetal1, TopMetal2 supply only | pass | pass, 49,482 routed signal and clock nets | pass | pass, 49,947 routed signal and clock nets |
 | die area | at most 6,723,360 um2 | 6,723,360 um2 | 6,723,360 um2 | 6,723,360 um2 | 6,723,360 um2 |
 | bit errors, new subscribers, uniform phases, 20 dB | at most 0.1% (1.1) | 11.8% | 0.32% (missed) | 0.32% (missed), the same RTL | as 1.2, the filter's function unchanged |
 | bursts over 10% wrong, 20 dB | at most 1 in 200 (1.1) | 43.1% | 1.2% (missed) | 1.2% (missed), the same RTL | as 1.2 |
@@ -87,6 +91,47 @@ The performance rows come from `python3 model/study.py` on 80-symbol slots,
 `doc/model.rst` (Acquisition study) and `runs/study/`.
 
 ## Status
+
+Revision 1.2.4 (TopMetal2 ring spacing), closed: the core ring's
+horizontal sides, on TopMetal2, stood 3 um apart over the core's width,
+which breaks the kit's rule TM2.bR (5.0 um beside a line wider than 5.0 um
+along a parallel run of more than 50 um) at (1609.92, 342.38) and
+(1609.92, 1747.96) um. `flow/pdn.tcl` now sets them 5 um apart; the
+TopMetal1 sides, which have no such rule, keep 3 um (`doc/integration.rst`,
+Power grid). The sign-off's drc does not report this rule, and neither does
+the kit's KLayout deck run by itself, whose TM2.bR measures the space from
+the layer's own wide part; the kit's Magic rules do. `scripts/check_tm2_wide`
+runs them on the TopMetal2 shapes of the sealed GDS in `make signoff`; it
+found 8 marker boxes on the grid before the change and none after, and its
+self-test in CI fails two 15 um bars 3 um apart (`doc/verification.rst`,
+Checks beside the testbench). Run 16, from the floorplan with run 15's
+synthesis and RTL, is signed off with SIGNOFF PASS (29 checks) and all
+eleven own checks (`runs/run16.rst`). Every earlier database of this
+repository, the three releases included, has the 3 um sides and breaks
+TM2.bR.
+
+Revision 1.2.4, open (`doc/design_review.rst`, B1 and B4;
+`doc/integration.rst`, Known weaknesses):
+- rx_frame held high over three or more bytes cuts an instant at each byte,
+  and the zero completions fill the ingress FIFO and can wrap the
+  scheduler's job count, so the soft-bit stream runs behind until the next
+  restart; the scheduler needs back-pressure on the ingress for this.
+- CTRL = 0x0004 written over 0x0001 starts BIST but releases the datapath
+  reset for one core_clk cycle first.
+- Setup margin at slow is +0.016 ns (run 16; +0.088 ns in run 15, +0.213 ns
+  in release 1.2), on the scheduler's state[2] to the prefilter's sample
+  register; the limit is met. The ECO rounds repair setup with a margin of
+  0, so they leave a path that meets timing as it stands.
+- Each ECO round sizes the buffers it adds on estimated wires, so a round
+  can leave a miss that only the next sign-off shows.
+- pdngen's pad straps on the south side stop 2 um short of the ring and it
+  draws none on the north side, so the core ring takes its supply from the
+  pad ring on the east and west sides alone; the sign-off's ir check
+  includes the pad ring's rails.
+- The worst EM row is on the Metal1 follow-pin at y = 1,009 um (0.495 of
+  the limit; it passes).
+- The kit's extra DRC rules and `make views` were not run on run 16's
+  database.
 
 Revision 1.2.3 (SPI frame cut by rst_n), closed: when rst_n rose while
 spi_csn was low, the SPI target took the rest of the host's frame as a new
@@ -138,8 +183,8 @@ synthesis now keeps for the ingress FIFO's top pointer bit. Every ECO step
 of `flow/eco.tcl` runs on this database, so no ECO script or patch is left
 outside the build.
 
-Revision 1.2.3, open (`doc/design_review.rst`, B1 and B4;
-`doc/integration.rst`, Known weaknesses):
+Revision 1.2.3, open when it was signed off, and carried into 1.2.4's
+list above but for the bench time (38 s in run 16):
 - rx_frame held high over three or more bytes cuts an instant at each byte,
   and the zero completions fill the ingress FIFO and can wrap the
   scheduler's job count, so the soft-bit stream runs behind until the next
@@ -258,8 +303,10 @@ kit's extra DRC rules on the final GDS, clean (`runs/closure.rst`); release
 same database (`runs/release_1_0.rst`).
 
 Open in the sign-off: nothing (there is no `signoff/pending`), for releases
-1.0, 1.1 and 1.2 and for revisions 1.2.1 (run 13), 1.2.2 (run 14) and 1.2.3
-(run 15).
+1.0, 1.1 and 1.2 and for revisions 1.2.1 (run 13), 1.2.2 (run 14), 1.2.3
+(run 15) and 1.2.4 (run 16). TM2.bR, which the sign-off does not report,
+is held by the own check `scripts/check_tm2_wide`; the earlier databases
+break it (Known weaknesses).
 The known weaknesses below stay.
 
 The specification's layer rule (signal and clock nets on Metal1 to Metal5
@@ -275,7 +322,11 @@ closure run's GDS and on release 1.1's (863 rules, clean on both).
 The DRC rows above say which rule set each figure comes from.
 
 Known weaknesses (`doc/integration.rst`, Known weaknesses):
-- Revision 1.2.3: the open items above.
+- Revision 1.2.4: the open items above.
+- TM2.bR (horsefly_rx:drc:rule/TM2.bR): the databases of releases 1.0, 1.1
+  and 1.2 and of revisions 1.2.1 to 1.2.3 have the core ring's TopMetal2
+  sides 3 um apart over about 2,538 um, 2 markers at (1609.92, 342.38) and
+  (1609.92, 1747.96) um; only revision 1.2.4's database keeps the rule.
 - Carrier acquisition (revision 1.1): the missed targets and the cost for
   aligned and locked starts above.
 - In releases 1.0 and 1.1 scan chain 6 (port_clk) holds 993 flops, so a
@@ -285,12 +336,13 @@ Known weaknesses (`doc/integration.rst`, Known weaknesses):
 - The worst EM row of 1.1 and 1.2 (0.829 and 0.747 of the limit) and the
   worst static drop lay where clusters of the core_clk tree's
   sg13g2_buf_16 and dummy loads sit on one follow-pin. In run 13 the worst
-  EM row was 0.463 near the east edge; in run 15 it is 0.496 on that
-  follow-pin again (0.643 in run 14), and the worst drops lie at the
+  EM row was 0.463 near the east edge; in run 16 it is 0.495 on that
+  follow-pin again (0.496 in run 15, 0.643 in run 14), and the worst drops lie at the
   core_clk tree's buffers near y = 1,010 um. The grid change stays later
   work.
-- The bench's twelve runs took 48 s together in run 15's sign-off (40 s in
-  run 14's, 49 s in run 13's), over the 40 s that the tool advises.
+- The bench's twelve runs took 38 s together in run 16's sign-off, 48 s in
+  run 15's (40 s in run 14's, 49 s in run 13's), around the 40 s that the
+  tool advises.
 - The power-grid sizing current of the specification (100 mA) lies above the
   measured 34.7 mA per rail; the EM check uses the measured ir currents, as
   the requirement states.
@@ -303,6 +355,43 @@ Known weaknesses (`doc/integration.rst`, Known weaknesses):
 - The Liberty views write the supply pins as plain inputs, and the LVS
   netlist of `make views` has not been read by an LVS tool here (the
   sign-off's lvs stands).
+
+## Revision 1.2.4
+
+Revision 1.2.4 is the RTL of revision 1.2.3 (commit 5e33b3e) with the ring
+spacing of commit 2ab65cb, laid out from the floorplan as run 16 in the main
+checkout (06:07 to 07:53 UTC on 15 cores, four flow threads, three ECO
+rounds, without a stop), on the synthesis of the same RTL from 05:58. `make
+signoff RECORD=1` at commit f3b0e1e, whose flow inputs equal 2ab65cb's,
+signed it off (07:59 to 08:28); the repository holds that
+`runs/signoff.csv`.
+
+| target | run 16 |
+|---|---|
+| sign-off | SIGNOFF PASS at horsefly_rx, 29 checks, the record written, the lock compared (LOCK PASS) |
+| own checks | 11 of 11 pass: insertion delay, trunks, EM, utilization, layers, scan shift, scan latch bypass, scan boundaries, four-state reset, TopMetal2 under the kit's Magic rules, and the sign-off run itself |
+| TopMetal2 | the core ring's TopMetal2 sides 5 um apart; `scripts/check_tm2_wide` passes on the sealed GDS (3,098 drawn, 1,887 pin and 22,294 fill shapes) |
+| scan | eight chains of 722 or 723 flops (bound 730), 723 shift cycles per pattern load, as run 15 |
+| setup / hold | +0.016 ns at slow_1p08V_125C / +0.101 ns at fast_1p32V_m40C, worst of the four modes; shift boundaries +15.5 ns / +17.8 ns |
+| SPI pins (`make reports`) | spi_miso setup +50.2 ns, hold +2.11 ns; spi_mosi hold +0.161 ns |
+| power, IR, EM | 46.10 mW; VDD 0.338%, VSS 0.237%; worst 0.495 of the EM limit |
+| DRC, LVS, gate simulation | pass, pass, 24 of 24 items |
+
+For chip integration the RTL, pins, pads, outline, bonding table and scan
+chains stay as 1.2.3's; the ring's outer TopMetal2 sides lie 2 um further
+out (`doc/integration.rst`, Revision 1.2.4). Not run on this database:
+`make views`, the extra DRC rules and a release run.
+
+CI (`.ci/run` with an empty HOME, on a fresh clone of fd4d925, whose inputs
+of every CI check but the own checks' self-test equal this database's)
+passed its 14 checks in 17 minutes (06:29 to 06:46), beside run 16's
+detailed routing. The self-test of `scripts/check_tm2_wide` was changed at
+f3b0e1e only in the script, and `tests/checks/run.sh` passed on it.
+
+To rebuild run 16: clone the repository at commit f3b0e1e or later, make
+`build/` an empty folder (or a link to one), and run `make signoff
+RECORD=1` (about 2 h 20 min on 15 cores from synthesis through three ECO
+rounds to the sealed GDS and the sign-off, by run 16's stage times).
 
 ## Revision 1.2.3
 
