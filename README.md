@@ -107,8 +107,9 @@ self-test in CI fails two 15 um bars 3 um apart (`doc/verification.rst`,
 Checks beside the testbench). Run 16, from the floorplan with run 15's
 synthesis and RTL, is signed off with SIGNOFF PASS (29 checks) and all
 eleven own checks (`runs/run16.rst`). Every earlier database of this
-repository, the three releases included, has the 3 um sides and breaks
-TM2.bR.
+repository, the three releases included, was drawn by the same ring line
+of `flow/pdn.tcl` on the same outline, so it has the 3 um sides and breaks
+TM2.bR; their GDS files were not rebuilt and checked here.
 
 Revision 1.2.4, open (`doc/design_review.rst`, B1 and B4;
 `doc/integration.rst`, Known weaknesses):
