@@ -383,11 +383,11 @@ chains stay as 1.2.3's; the ring's outer TopMetal2 sides lie 2 um further
 out (`doc/integration.rst`, Revision 1.2.4). Not run on this database:
 `make views`, the extra DRC rules and a release run.
 
-CI (`.ci/run` with an empty HOME, on a fresh clone of fd4d925, whose inputs
-of every CI check but the own checks' self-test equal this database's)
-passed its 14 checks in 17 minutes (06:29 to 06:46), beside run 16's
-detailed routing. The self-test of `scripts/check_tm2_wide` was changed at
-f3b0e1e only in the script, and `tests/checks/run.sh` passed on it.
+CI (`.ci/run` with an empty HOME, on a fresh clone of 569643d, whose inputs
+of every CI check equal this database's) passed its 14 checks in 17 minutes
+(08:33 to 08:50), beside no other run; on fd4d925, before the fix of
+`scripts/check_tm2_wide` at f3b0e1e, it had passed too (06:25 to 06:42,
+beside run 16's detailed routing).
 
 To rebuild run 16: clone the repository at commit f3b0e1e or later, make
 `build/` an empty folder (or a link to one), and run `make signoff
