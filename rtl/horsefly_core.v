@@ -79,7 +79,7 @@ module horsefly_core #(
 
     cdc_fifo #(
         .WIDTH     (50),
-        .ADDR_BITS (4)
+        .ADDR_BITS (5)
     ) u_ingress_fifo (
         .wr_clk   (port_clk),
         .wr_rst_n (pp_rst_n),
@@ -113,6 +113,7 @@ module horsefly_core #(
     wire [6:0]  pf_channel;
     wire [3:0]  pf_instant;
     wire [47:0] pf_data;
+    wire        pf_zero;
     wire        pf_done;
     wire        init_req;
     wire        window_cleared;
@@ -127,6 +128,7 @@ module horsefly_core #(
         .pf_channel   (pf_channel),
         .pf_instant   (pf_instant),
         .pf_data      (pf_data),
+        .pf_zero      (pf_zero),
         .pf_done      (pf_done),
         .trk_win_req  (trk_win_req),
         .trk_win_bank (trk_win_bank),
@@ -178,6 +180,7 @@ module horsefly_core #(
         .pf_channel          (pf_channel),
         .pf_instant          (pf_instant),
         .pf_data             (pf_data),
+        .pf_zero             (pf_zero),
         .pf_done             (pf_done),
         .channel_mode        (channel_mode),
         .init_req            (init_req),

@@ -44,6 +44,7 @@ module port_ingress (
 
     reg         active;
     reg  [1:0]  mode;
+    reg         spill;
     reg  [6:0]  channel;
     reg  [2:0]  count;
     reg  [39:0] shift;
@@ -51,7 +52,6 @@ module port_ingress (
     reg         slot_prev;
     reg         slot_live;
     reg         armed;
-    reg         bound;
     reg         tagged_once;
     reg  [1:0]  phase;
 
@@ -81,19 +81,21 @@ module port_ingress (
     wire overrun  = take & valid_in & ~frame_in & (mode == MODE_END);
     wire collect  = take & valid_in & ~frame_in & (mode == MODE_RUN);
     wire complete = collect & (count == 3'd5);
-    wire first    = (channel == 7'd0);
     wire refused  = ~take & valid_in & frame_in;
 
-    // an instant cut inside channel 0's record leaves a zero record for it,
-    // so that the core sees the instant, completes it and binds its tag
-    wire hollow   = cut & first;
-    wire emit     = complete | hollow;
+    // every frame byte writes a marker ahead of its instant's records, so the
+    // core completes the instant that it cuts without waiting for more bytes.
+    // A marker or record that finds the FIFO full spills the rest of its
+    // instant, so no later record is taken as another channel.
+    wire marked   = start & ~fifo_wr_full;
+    wire spilled  = (start | complete) & fifo_wr_full;
+    wire written  = complete & ~spill;
 
     // slot tag
     wire rise       = slot_level & ~slot_prev;
     wire acceptable = ~tagged_once | (phase == 2'd0);
-    wire tag        = bound & first & acceptable;
-    wire rejected   = emit & bound & first & ~acceptable;
+    wire tag        = armed & acceptable;
+    wire rejected   = marked & armed & ~acceptable;
 
     sync_cell u_slot_sync (
         .clk   (port_clk),
@@ -111,7 +113,6 @@ module port_ingress (
             slot_live   <= 1'b0;
             slot_prev   <= 1'b0;
             armed       <= 1'b0;
-            bound       <= 1'b0;
             tagged_once <= 1'b0;
             phase       <= 2'd0;
         end else begin
@@ -126,17 +127,9 @@ module port_ingress (
             end
 
             if (!take) begin
-                bound <= 1'b0;
-            end else if (start) begin
-                bound <= (bound & ~hollow) | armed;
-            end else if (complete & first) begin
-                bound <= 1'b0;
-            end
-
-            if (!take) begin
                 tagged_once <= 1'b0;
                 phase       <= 2'd0;
-            end else if (emit & first) begin
+            end else if (marked) begin
                 if (tag) begin
                     tagged_once <= 1'b1;
                     phase       <= 2'd1;
@@ -167,11 +160,20 @@ module port_ingress (
         if (!pp_rst_n) begin
             active  <= 1'b0;
             mode    <= MODE_WAIT;
+            spill   <= 1'b0;
             channel <= 7'd0;
             count   <= 3'd0;
         end else begin
             active <= 1'b1;
             count  <= count_next;
+
+            if (!take) begin
+                spill <= 1'b0;
+            end else if (start) begin
+                spill <= fifo_wr_full;
+            end else if (spilled) begin
+                spill <= 1'b1;
+            end
 
             if (!take) begin
                 mode <= MODE_WAIT;
@@ -195,8 +197,8 @@ module port_ingress (
         end
     end
 
-    assign fifo_wr_en   = emit;
-    assign fifo_wr_data = hollow ? {tag, 49'h1_0000_0000_0000} : {tag, first, shift, data_in};
+    assign fifo_wr_en   = start | written;
+    assign fifo_wr_data = start ? {tag, 49'h1_0000_0000_0000} : {2'b00, shift, data_in};
 
     // dropped bytes
     // the counter steps by at most one per cycle so that its Gray value
@@ -205,7 +207,7 @@ module port_ingress (
     // reset has cleared the record.
     wire       byte_lost    = valid_in & ~(start | collect);
     wire [2:0] partial_lost = (cut | (~take & (mode == MODE_RUN))) ? count : 3'd0;
-    wire [2:0] record_lost  = (complete & fifo_wr_full) ? 3'd6 : 3'd0;
+    wire [2:0] record_lost  = (complete & (spill | fifo_wr_full)) ? 3'd6 : 3'd0;
     wire [2:0] reset_lost   = (held != count) ? held : 3'd0;
     wire [4:0] pending      = {1'b0, backlog} + {4'd0, byte_lost} + {2'd0, partial_lost}
                             + {2'd0, record_lost} + {2'd0, reset_lost};
@@ -229,8 +231,8 @@ module port_ingress (
 
     // framing errors
     // as for dropped bytes, the counter steps by at most one per cycle. A cut
-    // inside channel 0's record and the tag that it rejects come in one
-    // cycle, so errors that meet wait in a backlog of up to three.
+    // and the tag that its frame byte rejects come in one cycle, so errors
+    // that meet wait in a backlog of up to three.
     wire [2:0] errors_due = {1'b0, errors_backlog} + {2'd0, cut | overrun} + {2'd0, rejected};
     wire [2:0] errors_rest = errors_due - 3'd1;
 

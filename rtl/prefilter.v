@@ -8,6 +8,7 @@ module prefilter (
     input  wire [6:0]   pf_channel,
     input  wire [3:0]   pf_instant,
     input  wire [47:0]  pf_data,
+    input  wire         pf_zero,
     output wire         pf_done,
     input  wire         trk_win_req,
     input  wire [1:0]   trk_win_bank,
@@ -137,7 +138,7 @@ module prefilter (
                         state <= CLEAR;
                     end else if (pf_valid) begin
                         tap   <= 3'd4;
-                        state <= (pf_data == 48'd0) ? WRITE : SUM;
+                        state <= pf_zero ? WRITE : SUM;
                     end
                 end
                 CLEAR: begin
@@ -213,7 +214,7 @@ module prefilter (
             row       <= pf_channel[4:0];
             instant   <= pf_instant;
             // adding zero leaves taps 0 to 3 unchanged, so a zero record only writes tap 4
-            tap4_only <= (pf_data == 48'd0);
+            tap4_only <= pf_zero;
         end
 
         if (state == SUM || consume) begin
@@ -250,7 +251,7 @@ module prefilter (
             if (clear_req && !clear_finished) begin
                 zero_din <= 1'b1;
             end else if (pf_valid) begin
-                zero_din <= (pf_data == 48'd0);
+                zero_din <= pf_zero;
             end
         end
     end

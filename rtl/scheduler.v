@@ -10,6 +10,7 @@ module scheduler (
     output wire [6:0]  pf_channel,
     output wire [3:0]  pf_instant,
     output wire [47:0] pf_data,
+    output wire        pf_zero,
     input  wire        pf_done,
     input  wire [95:0] channel_mode,
     output wire        init_req,
@@ -46,7 +47,7 @@ module scheduler (
     // ingress head
     wire head_valid = !fifo_rd_empty;
     wire head_tag   = fifo_rd_data[49];
-    wire head_frame = fifo_rd_data[48];
+    wire head_mark  = fifo_rd_data[48];
     wire running    = (state == RUN);
 
     // restart sequence
@@ -79,7 +80,7 @@ module scheduler (
                 HUNT: begin
                     if (fifo_rd_down) begin
                         state <= WAIT_PORT;
-                    end else if (head_valid && head_tag && head_frame) begin
+                    end else if (head_valid && head_tag && head_mark) begin
                         state <= RUN;
                     end
                 end
@@ -101,35 +102,45 @@ module scheduler (
     reg [6:0]  rec_channel;
     reg [1:0]  rec_phase;
     reg [5:0]  rec_round;
+    reg        open;
+    reg        hold;
 
-    wire at_start   = (rec_channel == 7'd0);
-    wire fill       = head_valid && head_frame && !at_start;
-    wire stray      = head_valid && !head_frame && at_start;
-    wire send       = running && head_valid && !stray;
+    // a marker at the head completes the open instant with zero records, whose
+    // data the marker itself carries, and then opens the next instant
+    wire fill       = head_valid && head_mark && open;
+    wire opening    = running && head_valid && head_mark && !open;
+    wire stray      = head_valid && !head_mark && !open;
+    wire send       = running && head_valid && open && !hold;
     wire pf_accept  = send && pf_ready;
-    wire tag_accept = pf_accept && at_start && head_tag && (rec_phase == 2'd0);
-    wire hunt_drop  = (state == HUNT) && !(head_tag && head_frame);
+    wire tag_accept = opening && head_tag && (rec_phase == 2'd0);
+    wire hunt_drop  = (state == HUNT) && !(head_tag && head_mark);
     wire idle_drop  = (state == WAIT_PORT) || (state == INIT);
 
     assign pf_valid   = send;
     assign pf_channel = rec_channel;
     assign pf_instant = {rec_round[1:0], rec_phase};
-    assign pf_data    = fill ? 48'd0 : fifo_rd_data[47:0];
-    assign fifo_rd_en = head_valid && (idle_drop || hunt_drop || (running && (stray || (pf_accept && !fill))));
+    assign pf_data    = fifo_rd_data[47:0];
+    assign pf_zero    = fill;
+    assign fifo_rd_en = head_valid && (idle_drop || hunt_drop || (running && (stray || opening || (pf_accept && !fill))));
 
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             rec_channel <= 7'd0;
             rec_phase   <= 2'd0;
             rec_round   <= 6'd0;
+            open        <= 1'b0;
         end else if (!running) begin
             rec_channel <= 7'd0;
             rec_phase   <= 2'd0;
             rec_round   <= 6'd0;
+            open        <= 1'b0;
+        end else if (opening) begin
+            open <= 1'b1;
         end else if (pf_accept) begin
             if (rec_channel == 7'd95) begin
                 rec_channel <= 7'd0;
                 rec_phase   <= rec_phase + 2'd1;
+                open        <= 1'b0;
                 if (rec_phase == 2'd3) begin
                     rec_round <= rec_round + 6'd1;
                 end
@@ -160,10 +171,10 @@ module scheduler (
     reg [1:0]  srv_phase;
     reg [15:0] srv_round;
     reg        emit_ok;
-    reg [5:0]  pending;
+    reg [6:0]  pending;
     reg        job_valid_q;
 
-    wire       load = running && (pending != 6'd0) && (!job_valid_q || job_ready);
+    wire       load = running && (pending != 7'd0) && (!job_valid_q || job_ready);
     wire [6:0] srv_channel = {srv_index, srv_phase};
 
     // symbol age in rounds against each stored tag, modulo 64: ages from 32 up mean
@@ -270,26 +281,32 @@ module scheduler (
         end
     end
 
-    // job queue: entries follow the fixed channel order, so only their number is kept
+    // job queue: entries follow the fixed channel order, so only their number is kept.
+    // Near the top of the count the records wait in the ingress FIFO, so that
+    // completions never pass what the count holds.
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
-            pending   <= 6'd0;
+            pending   <= 7'd0;
+            hold      <= 1'b0;
             srv_index <= 5'd0;
             srv_phase <= 2'd0;
             srv_round <= 16'd0;
             emit_ok   <= 1'b0;
         end else if (!running) begin
-            pending   <= 6'd0;
+            pending   <= 7'd0;
+            hold      <= 1'b0;
             srv_index <= 5'd0;
             srv_phase <= 2'd0;
             srv_round <= 16'd0;
             emit_ok   <= 1'b0;
         end else begin
+            hold <= (pending >= 7'd120);
+
             if (due && !load) begin
-                assert (pending != 6'd63);
-                pending <= pending + 6'd1;
+                assert (pending != 7'd127);
+                pending <= pending + 7'd1;
             end else if (load && !due) begin
-                pending <= pending - 6'd1;
+                pending <= pending - 7'd1;
             end
 
             if (load) begin
@@ -382,7 +399,7 @@ module scheduler (
             if (!running) begin
                 back_to_back <= 1'b0;
             end else if (job_accept) begin
-                back_to_back <= (pending != 6'd0);
+                back_to_back <= (pending != 7'd0);
             end
 
             if (job_accept) begin
