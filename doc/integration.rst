@@ -828,8 +828,9 @@ slack +0.157 ns (rx_data, fast).
 Power-up and reset
 ------------------
 
-rst_n resets every flop asynchronously and is released through two-flop
-synchronizers in the core_clk and port_clk domains.
+rst_n resets every flop asynchronously, except the flag that holds a cut SPI
+frame, and is released through two-flop synchronizers in the core_clk and
+port_clk domains.
 Every register is reset by rst_n alone.
 In operation test_mode and scan_en are held at 0.
 The chip is brought up as follows:

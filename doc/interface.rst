@@ -155,6 +155,8 @@ a frame byte.
 A high time of three port_clk cycles or more is required.
 A rise while rst_n or CTRL[1] holds the port in reset is ignored, even when
 slot_sync is still high at the release.
+A rise whose frame byte comes after rst_n or CTRL[1] has reset the port tags
+nothing.
 The port leaves reset three port_clk edges after rst_n rises or CTRL[1] is
 cleared, and a rise counts only once slot_sync has been sampled low after
 that.
@@ -344,8 +346,8 @@ rx_frame, and the bytes before it count in RX_DROPPED only.
    * - reset
      - effect alone
    * - rst_n low
-     - every flop; registers to their reset values; both crossing FIFOs
-       empty; SPI idle. After release the datapath restarts.
+     - every flop but the SPI cut-frame flag; registers to their reset
+       values; both crossing FIFOs empty; SPI idle. After release the datapath restarts.
    * - datapath soft reset (CTRL[0])
      - core_clk logic except the register file and memory BIST; both
        crossing FIFOs are taken down whole; after release the datapath
