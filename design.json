@@ -9,6 +9,7 @@
     "rtl/mbist_collar.v",
     "rtl/reset_ctrl.v",
     "rtl/cdc_fifo.v",
+    "rtl/ingress_queue.v",
     "rtl/port_ingress.v",
     "rtl/prefilter.v",
     "rtl/scheduler.v",

@@ -79,7 +79,7 @@ module horsefly_core #(
 
     cdc_fifo #(
         .WIDTH     (50),
-        .ADDR_BITS (5)
+        .ADDR_BITS (4)
     ) u_ingress_fifo (
         .wr_clk   (port_clk),
         .wr_rst_n (pp_rst_n),
@@ -93,6 +93,28 @@ module horsefly_core #(
         .rd_data  (in_rd_data),
         .rd_empty (in_rd_empty),
         .rd_down  (in_rd_down)
+    );
+
+    // 16 more records for those that arrive while two cut instants are
+    // completed. They are held in core_clk because port_clk flops in a deeper
+    // crossing FIFO would no longer fit two scan chains.
+    wire        queue_rd_en;
+    wire [49:0] queue_rd_data;
+    wire        queue_rd_empty;
+
+    ingress_queue #(
+        .WIDTH     (50),
+        .ADDR_BITS (4)
+    ) u_ingress_queue (
+        .clk          (core_clk),
+        .rst_n        (dp_rst_n),
+        .down         (in_rd_down),
+        .source_rd_en (in_rd_en),
+        .source_data  (in_rd_data),
+        .source_empty (in_rd_empty),
+        .rd_en        (queue_rd_en),
+        .rd_data      (queue_rd_data),
+        .rd_empty     (queue_rd_empty)
     );
 
     // sample windows
@@ -171,9 +193,9 @@ module horsefly_core #(
     scheduler u_scheduler (
         .clk                 (core_clk),
         .dp_rst_n            (dp_rst_n),
-        .fifo_rd_en          (in_rd_en),
-        .fifo_rd_data        (in_rd_data),
-        .fifo_rd_empty       (in_rd_empty),
+        .fifo_rd_en          (queue_rd_en),
+        .fifo_rd_data        (queue_rd_data),
+        .fifo_rd_empty       (queue_rd_empty),
         .fifo_rd_down        (in_rd_down),
         .pf_valid            (pf_valid),
         .pf_ready            (pf_ready),
