@@ -90,6 +90,8 @@ With the odd instants 624 cycles late, each odd instant and the even one
 after it arrive as 1,152 bytes on consecutive cycles every 2,400 cycles.
 Bit 10 of a frame byte in rx.hex sends that instant alone back-to-back
 within spaced pacing.
+Bit 11 also sends it back-to-back, but timed so that its last byte falls on
+the last cycle of its period.
 For a tagged byte slot_sync rises at least one cycle after the previous byte
 and nine cycles before the tagged byte, and stays high for three cycles.
 The byte is delayed where the schedule leaves less room.
@@ -188,7 +190,8 @@ Runs
        FRAME_ERRORS one more (two more for instant 86, whose tag is ignored)
        and RX_DROPPED the partial-record bytes more two instants after each
        cut, FRAME_ERRORS by the case's count after it, and the stream
-       exactly
+       exactly; then CTRL = 0x0001 and 0x0000 and case cutrow (see Cut
+       instants in a row)
      - Board port input, Registers, Resets, Instants, symbols and rounds
    * - spi
      - SPI frames only
@@ -298,6 +301,61 @@ With no fault planted the model equals the kit's.
 Planted on u_survivor1 while the bench expected u_survivor0, the run failed
 with BIST_FAIL reading 0x0020 instead of 0x0010.
 
+Cut instants in a row
+~~~~~~~~~~~~~~~~~~~~~
+
+Case cutrow (24 rounds, tags at instants 0 and 88, monitor channels as in
+case slots) is played after a datapath restart at the end of the framing
+run.
+Instants 12 to 15 are each cut by the frame byte of the next instant, with
+the bytes of instants 12, 13 and 15 on consecutive cycles.
+Counted in port_clk cycles from the frame byte of instant 12, the frame
+bytes and cuts are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instant
+     - bytes
+     - cycles
+     - partial record
+   * - 12
+     - 202 (33 records and 4 bytes)
+     - 0 to 201
+     - 4 bytes
+   * - 13
+     - 3
+     - 1,200 to 1,202
+     - 3 bytes
+   * - 14
+     - 1, the frame byte only (bit 11)
+     - 3,599
+     - 1 byte
+   * - 15
+     - 495 (82 records and 3 bytes)
+     - 3,600 to 4,094
+     - 3 bytes
+   * - 16 on
+     - 576, spaced
+     - from 4,800
+     -
+
+Instants 14 and 15 thus start on consecutive cycles, and the core must
+complete four cut instants while the records of instant 15 arrive at the
+full byte rate.
+Halfway through each of instants 13 to 17 the bench reads FRAME_ERRORS and
+RX_DROPPED, which must have risen by one and by the partial-record bytes for
+every cut whose cutting frame byte has gone out, so by 4 and 11 from
+instant 16 on.
+After the case the stream must be exact, with all 24 rounds, and
+FRAME_ERRORS, RX_DROPPED and OVERFLOW_ROUNDS must have risen by 4, 11 and 0.
+The run also fails when a frame byte of instants 12 to 16 leaves the player
+off the cycle in the table.
+The soft bits of the symbols that use instant 15 leave in rounds 22 and 23,
+and in the model a record lost anywhere in instant 15 changes them.
+On the RTL of revision 1.2.4 the framing run stops in this case on the
+scheduler's assertion on its job count.
+
 In the overflow run a received round is matched against the expected rounds
 from the one after the last match onwards, and the rounds skipped over are
 counted as missing.
@@ -386,6 +444,8 @@ and chip_reset from 0.66 to 7.9 ms of simulated time, which adds about 3.3 s
 one after the other. The SPI frames cut by rst_n lengthen chip_reset to
 8.1 ms. In run 15's recorded sign-off the twelve runs took 48 s together,
 over the advised 40 s.
+Case cutrow lengthens framing from 14.1 to 18.4 ms of simulated time, which
+adds about 1.6 s.
 The table below is revision 1.1's.
 
 .. list-table::
@@ -440,8 +500,14 @@ kit's SRAM models and the pad and clock-gate models in
 ``tests/lanes/cells.v``.
 Each build plays the first twelve instants of case workload back-to-back
 and reads SYMBOL_CYCLES.
-The script fails unless it reads ceil(512 / LANES) + 24, which is 195 and
-110, and it also fails when a build or a run fails.
+It then restarts the datapath and plays case cutrow as the framing run does,
+checking every soft bit, the number of rounds and the rise of FRAME_ERRORS,
+RX_DROPPED and OVERFLOW_ROUNDS after the case.
+The script prints a PASS or FAIL line for each check at each LANES.
+It fails unless SYMBOL_CYCLES reads ceil(512 / LANES) + 24, which is 195 and
+110, and case cutrow passes, and it also fails when a build or a run fails.
+An optional argument names the folder for the builds and logs (default
+``build/lanes``).
 
 Not covered
 -----------
@@ -479,18 +545,27 @@ Checks beside the testbench
        mutants)
      - a comment edit taken as a mutant
    * - ``tb/unit/front/run.sh``
-     - prefilter window contents and the scheduler's job stream under
-       tracker reads, cut instants, restarts and full load
+     - prefilter window contents with zero records told by pf_zero, the
+       scheduler's job stream under tracker reads, cut instants, restarts
+       and full load, the marker protocol at the ingress FIFO head (zero
+       records up to channel 95, stray records, tags), and the job count
+       with its hold at 120 jobs while the detector is stopped
      - a wrong window word, a flipped slot parity
    * - ``tb/unit/ports/run.sh``
-     - byte assembly and framing, the crossing FIFOs with each side reset
-       alone, the soft-bit path with stalls and overflow, SPI and registers
+     - byte assembly, markers and framing, the rest of an instant dropped
+       after a word meets the full ingress FIFO, the crossing FIFOs with
+       each side reset alone and filled to their depth (the ingress one
+       with ingress_queue behind it, and alone at 16 and 32 entries), the
+       soft-bit path with stalls and overflow, SPI and registers
        (rst_n pulsed inside a frame after edge 5 and over edge 11, and
        before a frame's first edge), memory BIST with the kit's SRAM models
      - five injected faults, one per bench
    * - ``tests/lanes/run.sh``
-     - SYMBOL_CYCLES at LANES 3 and 6 against ceil(512 / LANES) + 24
-     - a wrong figure
+     - SYMBOL_CYCLES at LANES 3 and 6 against ceil(512 / LANES) + 24, and
+       case cutrow at both
+     - a wrong figure; the RTL of revision 1.2.4, on which case cutrow
+       stops on the scheduler's assertion at LANES 3 and loses records at
+       LANES 6
    * - ``tests/xcheck/run.sh``
      - a four-state Icarus simulation in which sb_valid, sb_slot, irq and
        spi_miso must be known on every port_clk edge after rst_n

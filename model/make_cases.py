@@ -14,7 +14,7 @@ SLOT = 80
 
 class Case:
     def __init__(self, name, rounds, seed, snr_db, timing, freq, tags=None, monitor=None,
-                 misaligned=(), cuts=(), packed=(), extra=None, renew=False, aligned=False):
+                 misaligned=(), cuts=(), packed=(), late=(), extra=None, renew=False, aligned=False):
         self.name = name
         self.rounds = rounds
         self.instants = 4 * rounds + 4
@@ -27,6 +27,7 @@ class Case:
         self.misaligned = list(misaligned)
         self.cuts = dict(cuts)
         self.packed = set(packed)
+        self.late = set(late)
         self.extra = extra
         self.renew = renew
         self.aligned = aligned
@@ -65,6 +66,8 @@ CASES = [
     Case('overflow', 84, 606, 20.0, 0.12, 2.0, tags=[0, SLOT]),
     Case('cuts', 40, 707, 20.0, 0.12, 2.0, misaligned=[86], cuts=[(0, 45), (10, 1), (40, 156), (80, 5), (86, 3)],
          packed=[41]),
+    Case('cutrow', 24, 808, 20.0, 0.12, 2.0, tags=[0, 88], monitor=mixed_modes,
+         cuts=[(12, 202), (13, 3), (14, 1), (15, 495)], packed=[12, 13, 15], late=[14]),
 ]
 
 
@@ -126,11 +129,13 @@ class Scenario:
                 if n in case.tags:
                     slot += 1
                 self.modes.append(case.mode_mask(slot))
-            # bit 10 asks the bench to send the instant's bytes back to back
+            # bit 10 asks the bench to send the instant's bytes back to back,
+            # bit 11 to send them back to back up to the end of its period
             for k, value in enumerate(data):
                 pulse = 1 if k == 0 and n in tags else 0
                 packed = 1 if k == 0 and n in case.packed else 0
-                self.events.append(packed << 10 | pulse << 9 | (1 if k == 0 else 0) << 8 | value)
+                late = 1 if k == 0 and n in case.late else 0
+                self.events.append(late << 11 | packed << 10 | pulse << 9 | (1 if k == 0 else 0) << 8 | value)
             if case.extra and n == case.extra[0]:
                 for k in range(case.extra[1]):
                     self.events.append((0x5A + 17 * k) & 0xFF)

@@ -130,6 +130,7 @@
     bit play_packed = 0;
     int play_odd_offset = 0;
     bit group_packed = 0;
+    bit group_late = 0;
     bit play_untagged = 0;
     int play_end = 0;
     int play_start = 0;
@@ -149,6 +150,7 @@
     // keeps a gap for slot_sync ahead of the next frame byte. packed instants
     // send their bytes on consecutive cycles, odd ones play_odd_offset cycles
     // into their period, and bit 10 of a frame byte packs its instant alone.
+    // bit 11 packs it so that its last byte takes the last cycle of its period.
     task automatic schedule_next_byte;
         int k;
         if (play_event >= play_end || player_stop) begin
@@ -163,10 +165,13 @@
             while (play_first + play_count < play_end && !rx_mem[play_first + play_count][8])
                 play_count = play_count + 1;
             group_packed = play_packed || rx_mem[play_first][10];
+            group_late = rx_mem[play_first][11];
         end
         k = play_event - play_first;
         play_target = play_start + player_group * play_period;
-        if (!group_packed)
+        if (group_late)
+            play_target = play_target + play_period - play_count + k;
+        else if (!group_packed)
             play_target = play_target + (k * (play_period - 24)) / play_count;
         else if (player_group % 2 == 1)
             play_target = play_target + play_odd_offset + k;

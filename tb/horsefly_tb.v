@@ -374,6 +374,7 @@ module horsefly_tb;
         expect_reg(REG_IRQ_ENABLE, 16'h000F, 16'h0003, "IRQ_ENABLE");
 
         test_cut_instants;
+        test_cut_row;
     endtask
 
     // counters two instants after each cut of the loaded case: one framing
@@ -456,6 +457,122 @@ module horsefly_tb;
         finish_stream(INSTANT_CYCLES);
         expect_reg(REG_FRAME_ERRORS, 16'hFFFF, errors_base + case_frame_errors[15:0], "FRAME_ERRORS after case cuts");
         expect_reg(REG_STATUS, 16'h00FF, 16'h0080, "STATUS after case cuts");
+    endtask
+
+    function automatic bit frame_sent(input int group);
+        frame_sent = player_group > group || (player_group == group && play_event > group_event[group]);
+    endfunction
+
+    // counters halfway through each instant from the one after the first cut
+    // to two after the last, against every cut of the row whose cutting frame
+    // byte has gone out by then
+    task automatic watch_row(input int first, input int last, input [15:0] errors_base,
+                             input [15:0] dropped_base);
+        reg [15:0] errors;
+        reg [15:0] dropped;
+        int g;
+        int h;
+
+        // play_start is set as the player starts in the same fork
+        #(port_period_ns);
+        for (g = first + 1; g <= last + 2; g = g + 1) begin
+            while (playing && player_cycle < play_start + g * INSTANT_CYCLES + INSTANT_CYCLES / 2)
+                #(16 * port_period_ns);
+            if (!playing) begin
+                bench_error($sformatf("case %s ended before the check in instant %0d", case_name, g));
+                return;
+            end
+            errors = errors_base;
+            dropped = dropped_base;
+            for (h = first; h <= last && frame_sent(h + 1); h = h + 1) begin
+                errors = errors + 16'd1;
+                dropped = dropped + (group_event[h + 1] - group_event[h]) % 6;
+            end
+            expect_reg(REG_FRAME_ERRORS, 16'hFFFF, errors,
+                       $sformatf("FRAME_ERRORS halfway through instant %0d", g));
+            expect_reg(REG_RX_DROPPED, 16'hFFFF, dropped,
+                       $sformatf("RX_DROPPED halfway through instant %0d", g));
+        end
+    endtask
+
+    // frame bytes of the row and the one after it, in port_clk cycles from
+    // the first. Each comes at the start of its period, or for a bit 11
+    // instant so that its last byte ends the period.
+    task automatic check_row_timing(input int first, input int last);
+        string offsets;
+        int h;
+        int length;
+        int want;
+        int got;
+        offsets = "";
+        for (h = first; h <= last + 1; h = h + 1) begin
+            length = group_event[h + 1] - group_event[h];
+            want = (h - first) * INSTANT_CYCLES;
+            if (rx_mem[group_event[h]][11])
+                want = want + INSTANT_CYCLES - length;
+            got = $rtoi((group_start_ns[h] - group_start_ns[first]) / port_period_ns + 0.5);
+            offsets = {offsets, $sformatf(" %0d", got)};
+            if (got != want)
+                bench_error($sformatf("frame byte of instant %0d at cycle %0d of the row, expected %0d", h, got, want));
+        end
+        $display("note: case %s frame bytes from instant %0d at cycles%s", case_name, first, offsets);
+    endtask
+
+    // case cutrow after a datapath restart: a row of instants in which each
+    // frame byte cuts the one before, one of them a lone frame byte in the
+    // last cycle of its period
+    task automatic test_cut_row;
+        reg [15:0] errors_base;
+        reg [15:0] dropped_base;
+        reg [15:0] overflow_base;
+        reg [15:0] rounds;
+        int first;
+        int last;
+        int dropped_bytes;
+        int g;
+        int length;
+        phase = "framing, restart before the cut row";
+        spi_write(REG_CTRL, 16'h0001);
+        expect_reg(REG_STATUS, 16'h0001, 16'h0001, "STATUS[0] with CTRL[0] set");
+        spi_write(REG_CTRL, 16'h0000);
+        begin_case("cutrow", INSTANT_CYCLES);
+
+        // the row of cut instants
+        first = -1;
+        last = -1;
+        dropped_bytes = 0;
+        for (g = 0; g + 1 < case_groups; g = g + 1) begin
+            length = group_event[g + 1] - group_event[g];
+            if (length < INSTANT_BYTES) begin
+                if (first < 0)
+                    first = g;
+                else if (last != g - 1)
+                    bench_abort($sformatf("case %s has cut instants apart from its row", case_name));
+                last = g;
+                dropped_bytes = dropped_bytes + length % 6;
+            end
+        end
+        if (first < 0 || last + 3 >= case_groups)
+            bench_abort($sformatf("case %s has no row of cut instants ahead of its last three", case_name));
+        spi_read(REG_FRAME_ERRORS, errors_base);
+        spi_read(REG_RX_DROPPED, dropped_base);
+        spi_read(REG_OVERFLOW_ROUNDS, overflow_base);
+
+        phase = "framing, cut row";
+        playing = 1;
+        fork
+            play_case_now(INSTANT_CYCLES, 0);
+            watch_row(first, last, errors_base, dropped_base);
+        join
+        finish_stream(INSTANT_CYCLES);
+        check_row_timing(first, last);
+        expect_reg(REG_FRAME_ERRORS, 16'hFFFF, errors_base + case_frame_errors[15:0], "FRAME_ERRORS after case cutrow");
+        expect_reg(REG_RX_DROPPED, 16'hFFFF, dropped_base + dropped_bytes[15:0], "RX_DROPPED after case cutrow");
+        expect_reg(REG_OVERFLOW_ROUNDS, 16'hFFFF, overflow_base, "OVERFLOW_ROUNDS after case cutrow");
+        expect_reg(REG_STATUS, 16'h00FF, 16'h0080, "STATUS after case cutrow");
+        spi_read(REG_ROUND_COUNT, rounds);
+        if (rounds < case_rounds)
+            bench_error($sformatf("ROUND_COUNT %0d is below the %0d rounds of case cutrow", rounds, case_rounds));
     endtask
 
     // register access over SPI

@@ -1,8 +1,9 @@
 #!/bin/sh
-# SYMBOL_CYCLES must equal ceil(512 / LANES) + 24, so 195 and 110
+# SYMBOL_CYCLES must equal ceil(512 / LANES) + 24, so 195 and 110, and case
+# cutrow must leave exactly its stream and counters at both widths
 set -u
 cd "$(dirname "$0")/../.."
-out=build/lanes
+out=${1:-build/lanes}
 design=${DESIGN:-design.json}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $out
@@ -28,12 +29,31 @@ for lanes in 3 6; do
         continue
     fi
     $out/obj$lanes/lanes_tb > $out/run$lanes.log 2>&1
-    got=$(sed -n 's/^LANES [0-9]* SYMBOL_CYCLES \([0-9]*\) .*/\1/p' $out/run$lanes.log)
-    if [ -n "$got" ] && [ "$got" = "$want" ] && grep -q "^LANES PASS" $out/run$lanes.log; then
+    code=$?
+    log=$out/run$lanes.log
+
+    failed=0
+    got=$(sed -n 's/^LANES [0-9]* SYMBOL_CYCLES \([0-9]*\) .*/\1/p' $log)
+    if [ -n "$got" ] && [ "$got" = "$want" ]; then
         echo "LANES $lanes PASS: SYMBOL_CYCLES $got"
     else
-        echo "LANES $lanes FAIL: SYMBOL_CYCLES '${got}', expected $want, see $out/run$lanes.log"
-        status=1
+        echo "LANES $lanes FAIL: SYMBOL_CYCLES '${got}', expected $want, see $log"
+        failed=1
     fi
+
+    # a failed assertion stops the run early with a nonzero exit
+    result=$(sed -n "s/^LANES $lanes case cutrow \(.*\)/\1/p" $log)
+    if [ $code -eq 0 ] && [ "${result%%:*}" = "PASS" ]; then
+        echo "LANES $lanes PASS: case cutrow, ${result#PASS: }"
+    else
+        echo "LANES $lanes FAIL: case cutrow, exit $code, ${result:-no result}, see $log"
+        grep -m 3 -e "^error" -e "Assertion failed" -e "^BENCH FAIL" $log
+        failed=1
+    fi
+    if [ $failed -eq 0 ] && ! grep -q "^LANES PASS" $log; then
+        echo "LANES $lanes FAIL: errors outside both checks, see $log"
+        failed=1
+    fi
+    [ $failed -eq 0 ] || status=1
 done
 exit $status
