@@ -19,6 +19,7 @@ INSTANTS = 42
 END = 1 << 63
 CLEAR = 1 << 62
 TIMED = 1 << 61
+ZERO = 1 << 60
 
 
 def term(h, x):
@@ -40,10 +41,16 @@ def record_bits(i_a, q_a, i_b, q_b):
 
 
 def is_zero(a, c):
-    """Zero records: first records after each clear, isolated ones and pairs."""
+    """Zero records (pf_zero): first records after each clear, isolated ones and pairs."""
     return ((a % 7 == 3 and c in (5, 64)) or (a == 11 and c == 95) or
             (a == 0 and c == 40) or (a == 23 and c == 95) or
             (a == 40 and c in (31, 32, 64)) or (a == 41 and c in (0, 95)))
+
+
+def is_blank(a, c):
+    """Ordinary records whose data are all zero, some of them next to zero records."""
+    return ((a % 9 == 4 and c == 77) or (a == 23 and c == 0) or
+            (a == 0 and c == 63) or (a == 40 and c in (40, 95)) or (a == 41 and c == 5))
 
 
 class TraceWords:
@@ -79,6 +86,9 @@ def main():
                 window = {(ch, slot): [0, 0, 0, 0] for ch in range(96) for slot in range(16)}
                 first_seen.clear()
             if is_zero(a, c):
+                flags |= ZERO
+                x = (0, 0, 0, 0)
+            elif is_blank(a, c):
                 x = (0, 0, 0, 0)
             elif rng.random() < 0.2:
                 x = tuple(rng.choice(extremes) for _ in range(4))

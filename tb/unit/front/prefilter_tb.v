@@ -10,6 +10,7 @@ module prefilter_tb;
     reg  [6:0]  pf_channel = 7'd0;
     reg  [3:0]  pf_instant = 4'd0;
     reg  [47:0] pf_data = 48'd0;
+    reg         pf_zero = 1'b0;
     wire        pf_done;
     reg         trk_win_req = 1'b0;
     reg  [1:0]  trk_win_bank = 2'd0;
@@ -34,6 +35,7 @@ module prefilter_tb;
         .pf_channel   (pf_channel),
         .pf_instant   (pf_instant),
         .pf_data      (pf_data),
+        .pf_zero      (pf_zero),
         .pf_done      (pf_done),
         .trk_win_req  (trk_win_req),
         .trk_win_bank (trk_win_bank),
@@ -220,8 +222,10 @@ module prefilter_tb;
     integer    last_accept = 0;
     reg        last_timed = 1'b0;
     reg        last_zero = 1'b0;
+    reg        last_blank = 1'b0;
     integer    timed_full = 0;
     integer    timed_zero = 0;
+    integer    timed_blank = 0;
     integer    full_cycles = 0;
     integer    zero_cycles = 0;
     integer    busy_cycles = 0;
@@ -338,6 +342,7 @@ module prefilter_tb;
                         zero_cycles = cycle - last_accept;
                     end else begin
                         timed_full  = timed_full + 1;
+                        timed_blank = timed_blank + last_blank;
                         full_cycles = cycle - last_accept;
                     end
                 end
@@ -345,7 +350,7 @@ module prefilter_tb;
                 rec_bank    = pf_channel[6:5];
                 rec_row     = pf_channel[4:0];
                 rec_instant = pf_instant;
-                rec_zero    = (pf_data == 48'd0);
+                rec_zero    = pf_zero;
                 rec_timed   = timed;
                 rec_start   = cycle;
                 rec_reads   = 0;
@@ -353,6 +358,7 @@ module prefilter_tb;
                 last_accept = cycle;
                 last_timed  = timed;
                 last_zero   = rec_zero;
+                last_blank  = !pf_zero && pf_data == 48'd0;
             end
         end
     end
@@ -443,12 +449,14 @@ module prefilter_tb;
             pf_channel <= vectors[i][58:52];
             pf_instant <= vectors[i][51:48];
             pf_data    <= vectors[i][47:0];
+            pf_zero    <= vectors[i][60];
             timed      <= vectors[i][61];
             @(posedge clk);
             while (!pf_ready) begin
                 @(posedge clk);
             end
             pf_valid <= 1'b0;
+            pf_zero  <= 1'b0;
             records = records + 1;
             i = i + 1;
             if (!vectors[i][61]) begin
@@ -467,10 +475,10 @@ module prefilter_tb;
         $display("FIGURE prefilter_zero_record_cycles %0d", zero_cycles);
         $display("prefilter_tb: %0d records, %0d done, %0d checks, %0d tracker reads, %0d stalls, %0d read waits",
                  records, done_count, checks, trk_reads, stalls, read_waits);
-        $display("prefilter_tb: %0d clears with %0d tracker reads, %0d and %0d records timed",
-                 clears, clear_stalls_seen, timed_full, timed_zero);
+        $display("prefilter_tb: %0d clears with %0d tracker reads, %0d and %0d records timed, %0d of them with zero data",
+                 clears, clear_stalls_seen, timed_full, timed_zero, timed_blank);
         if (errors == 0 && done_count == records && records > 0 && stalls > 0 && read_waits > 0 &&
-            clears == 2 && clear_stalls_seen > 0 && timed_full > 0 && timed_zero > 0) begin
+            clears == 2 && clear_stalls_seen > 0 && timed_full > 0 && timed_zero > 0 && timed_blank > 0) begin
             $display("prefilter_tb: PASS");
         end else begin
             $display("prefilter_tb: FAIL (%0d errors)", errors);

@@ -58,7 +58,7 @@ run_scheduler() {
     mkdir -p "$out/$name"
     python3 "$here/scheduler_ref.py" "$out/$name" "$scenario"
     (cd "$out/$name" && "$bin" "$@" > scheduler.log 2>&1) || true
-    grep -E "FIGURE|scheduler_tb:" "$out/$name/scheduler.log" | tail -6
+    grep -E "FIGURE|scheduler_tb:" "$out/$name/scheduler.log" | tail -7
     check "$name" "$want" "$out/$name/scheduler.log"
 }
 
@@ -67,6 +67,7 @@ run_scheduler full_load load PASS +spacing=24
 run_scheduler spread_load load PASS +spacing=50
 run_scheduler three_lanes load PASS +spacing=24 +job_cycles=195
 run_scheduler fast_detector functional PASS +detector_init=200
+run_scheduler hold hold PASS +spacing=24 +tracker_reads
 run_scheduler bad_reference bad FAIL
 
 echo "front: $passed passed, $failed failed"

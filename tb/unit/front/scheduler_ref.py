@@ -2,8 +2,9 @@
 """Stimulus and expected streams for scheduler_tb.v.
 
 The stream holds two restarts (power-up and an ingress FIFO take-down), slot
-tags with mode changes, a misaligned tag, cut instants and garbage before each
-synchronization.  The expectation is derived from the specification's rules
+tags with mode changes, a misaligned tag, cut instants, stray records and
+garbage before each synchronization.  Every instant is a marker word followed
+by its records.  The expectation is derived from the specification's rules
 independently of the RTL: the prefilter commands, the job stream and the five
 window words each job's tracker reads.
 """
@@ -20,7 +21,7 @@ except ImportError:
 
 TAPS = (-8, 64, 144, 64, -8)
 
-OP_END, OP_PUSH, OP_MODE, OP_WAIT_BUSY, OP_WAIT_INIT, OP_WAIT_IDLE, OP_DOWN, OP_PUSH_NOW = range(8)
+OP_END, OP_PUSH, OP_MODE, OP_WAIT_BUSY, OP_WAIT_INIT, OP_WAIT_IDLE, OP_DOWN, OP_PUSH_NOW, OP_STALL = range(9)
 
 
 def pack_record(x):
@@ -64,12 +65,19 @@ class Bench:
         self.mode = 0
         self.segment_jobs = []
         self.model_checked = 0
+        self.markers = 0
+        self.strays = 0
+        self.fills = 0
+        self.stalled = False
 
     def command(self, op, payload=0):
         self.cmds.append((op << 96) | payload)
 
-    def push(self, tag, frame, data, paced=True):
-        self.command(OP_PUSH if paced else OP_PUSH_NOW, (tag << 49) | (frame << 48) | data)
+    def push(self, tag, mark, data, paced=True):
+        self.command(OP_PUSH if paced else OP_PUSH_NOW, (tag << 49) | (mark << 48) | data)
+
+    def marker(self, tag, paced=True):
+        self.push(tag, 1, 0, paced)
 
     def set_mode(self, value):
         self.mode = value
@@ -81,16 +89,22 @@ class Bench:
         return tuple(self.rng.randint(-2048, 2047) for _ in range(4))
 
     def garbage(self, tagged):
-        """Records that every restart must drop (a tag only while the writes run)."""
-        self.push(0, 1, pack_record(self.sample()), False)
+        """Words that every restart must drop (a tag only while the writes run)."""
+        self.marker(0, False)
         for _ in range(12):
             self.push(0, 0, pack_record(self.sample()), False)
-        self.push(int(tagged), 1, pack_record(self.sample()), False)
+        self.marker(int(tagged), False)
         for _ in range(6):
             self.push(0, 0, pack_record(self.sample()), False)
 
-    def segment(self, instants, tags, cuts, modes):
-        """Records from the synchronizing tag on, with the expected streams."""
+    def segment(self, instants, tags, cuts, modes, strays=None, stalls=None):
+        """Instants from the synchronizing tag on, with the expected streams.
+
+        A cut instant is completed with zero records only by the next marker,
+        so the last instant must be whole.
+        """
+        strays = strays or {}
+        stalls = stalls or {}
         accepted = []
         records = []
         record_tags = []
@@ -98,22 +112,31 @@ class Bench:
         for a in range(instants):
             if a in modes:
                 self.set_mode(modes[a])
+            if a in stalls:
+                self.command(OP_STALL, stalls[a])
+                self.stalled = True
             sent = cuts.get(a, 96)
+            self.marker(int(a in tags))
+            self.markers += 1
             for c in range(96):
                 x = self.sample() if c < sent else (0, 0, 0, 0)
                 if c < sent:
-                    self.push(int(c == 0 and a in tags), int(c == 0), pack_record(x))
-                records.append((c, a, x))
+                    self.push(0, 0, pack_record(x))
+                records.append((c, a, x, c >= sent))
                 record_tags.append(int(c == 0 and a in tags))
                 record_modes.append(self.mode)
+            for _ in range(strays.get(a, 0)):
+                self.push(0, 0, pack_record(self.sample()))
+                self.strays += 1
             if a in tags and a % 4 == 0:
                 accepted.append((a, self.mode))
 
         # the restart clears the window, so instant 0 adds to zero words
         window = {}
         final = {}
-        for c, a, x in records:
-            self.pf.append((c << 52) | ((a % 16) << 48) | pack_record(x))
+        for c, a, x, zero in records:
+            self.pf.append((int(zero) << 59) | (c << 52) | ((a % 16) << 48) | pack_record(x))
+            self.fills += zero
             for k, h in enumerate(TAPS):
                 terms = [(h * v) >> 5 for v in x]
                 key = (c, a + k)
@@ -126,7 +149,7 @@ class Bench:
         starts = [a // 4 for a, _ in accepted]
         count = 0
         first_job = len(self.jobs)
-        for c, a, _ in records:
+        for c, a, _, _ in records:
             j = c % 4
             if a % 4 != j or a < 4 + j:
                 continue
@@ -152,7 +175,7 @@ class Bench:
 
         if horsefly_model:
             model = ModelJobs()
-            for (c, _, x), tag, mode in zip(records, record_tags, record_modes):
+            for (c, _, x, _), tag, mode in zip(records, record_tags, record_modes):
                 model.mode_register = mode
                 model.record(c, x, tag)
             mine = self.jobs[first_job:]
@@ -190,12 +213,24 @@ def main():
             modes={40: mode_value(), 120: mode_value()},
         )
         bench.command(OP_WAIT_IDLE)
+    elif scenario == "hold":
+        # the detector stops for ten instants, so the job count reaches the hold
+        bench.segment(
+            instants=120,
+            tags={0, 48, 88},
+            cuts={},
+            modes={40: mode_value()},
+            stalls={30: 48000},
+        )
+        bench.command(OP_WAIT_IDLE)
     else:
+        # instants 91 and 92 hold no record, and 216 is tagged without one
         bench.segment(
             instants=300,
-            tags={0, 88, 130, 172, 260},
-            cuts={0: 60, 5: 41, 90: 1, 171: 95, 172: 50},
+            tags={0, 88, 130, 172, 216, 260},
+            cuts={0: 60, 5: 41, 90: 1, 91: 0, 92: 0, 171: 95, 172: 50, 216: 0},
             modes={40: mode_value(), 120: mode_value(), 150: mode_value(), 200: mode_value()},
+            strays={60: 3, 250: 1},
         )
         bench.command(OP_WAIT_IDLE)
 
@@ -209,8 +244,9 @@ def main():
         bench.segment(
             instants=200,
             tags={0, 42, 164},
-            cuts={33: 70},
+            cuts={33: 70, 163: 0},
             modes={50: mode_value()},
+            strays={120: 2},
         )
         bench.command(OP_WAIT_IDLE)
     bench.command(OP_END)
@@ -225,11 +261,13 @@ def main():
     (out / "sc_words.hex").write_text("".join("%016x\n" % v for v in bench.words))
     (out / "sc_rounds.hex").write_text("%04x\n" % bench.segment_jobs[-1])
     (out / "sc_restarts.hex").write_text("%x\n" % len(bench.segment_jobs))
+    (out / "sc_protocol.hex").write_text("%x\n%x\n%x\n%x\n" % (bench.markers, bench.strays, bench.fills, int(bench.stalled)))
     if horsefly_model:
         print("scheduler_ref: reference model agrees on %d jobs" % bench.model_checked)
     else:
         print("scheduler_ref: reference model not found, own reference only")
-    print("scheduler_ref: %s, %d commands, %d records, %d jobs" % (scenario, len(bench.cmds), len(bench.pf), len(bench.jobs)))
+    print("scheduler_ref: %s, %d commands, %d markers, %d records (%d zero), %d strays, %d jobs" % (
+        scenario, len(bench.cmds), bench.markers, len(bench.pf), bench.fills, bench.strays, len(bench.jobs)))
 
 
 if __name__ == "__main__":

@@ -2,7 +2,9 @@
 module scheduler_tb;
 
     localparam CLEAR_CYCLES = 512;
-    localparam QUEUE_DEPTH = 63;
+    localparam QUEUE_DEPTH = 127;
+    localparam HOLD_LEVEL = 120;
+    localparam FIFO_DEPTH = 32;
 
     reg          clk = 1'b0;
     reg          dp_rst_n = 1'b0;
@@ -19,6 +21,7 @@ module scheduler_tb;
     wire [6:0]   pf_channel;
     wire [3:0]   pf_instant;
     wire [47:0]  pf_data;
+    wire         pf_zero;
     wire         pf_done;
     wire         init_req;
     wire         restart;
@@ -63,6 +66,7 @@ module scheduler_tb;
         .pf_channel          (pf_channel),
         .pf_instant          (pf_instant),
         .pf_data             (pf_data),
+        .pf_zero             (pf_zero),
         .pf_done             (pf_done),
         .channel_mode        (channel_mode),
         .init_req            (init_req),
@@ -96,6 +100,7 @@ module scheduler_tb;
         .pf_channel   (pf_channel),
         .pf_instant   (pf_instant),
         .pf_data      (pf_data),
+        .pf_zero      (pf_zero),
         .pf_done      (pf_done),
         .trk_win_req  (trk_win_req),
         .trk_win_bank (trk_win_bank),
@@ -140,6 +145,7 @@ module scheduler_tb;
     reg [63:0] expect_words [0:81919];
     reg [15:0] expect_rounds [0:0];
     reg [3:0]  expect_restarts [0:0];
+    reg [31:0] expect_protocol [0:3];
 
     integer job_cycles = 152;
     integer detector_init = 1024;
@@ -156,15 +162,16 @@ module scheduler_tb;
     integer init_short = 0;
     integer pending_max = 0;
     integer back_to_back = 0;
+    integer stall_until = 0;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
     end
 
     // ingress FIFO, first word through
-    reg [49:0] fifo_mem [0:15];
-    reg [3:0]  fifo_wr_ptr = 4'd0;
-    reg [3:0]  fifo_rd_ptr = 4'd0;
+    reg [49:0] fifo_mem [0:FIFO_DEPTH-1];
+    reg [4:0]  fifo_wr_ptr = 5'd0;
+    reg [4:0]  fifo_rd_ptr = 5'd0;
     integer    fifo_count = 0;
     reg        push_en = 1'b0;
     reg [49:0] push_data = 50'd0;
@@ -179,14 +186,14 @@ module scheduler_tb;
         end else begin
             if (push_en) begin
                 fifo_mem[fifo_wr_ptr] <= push_data;
-                fifo_wr_ptr <= fifo_wr_ptr + 4'd1;
+                fifo_wr_ptr <= fifo_wr_ptr + 5'd1;
             end
             if (fifo_rd_en) begin
                 if (fifo_count == 0) begin
                     errors = errors + 1;
                     $display("scheduler_tb: pop from an empty FIFO at %0t", $time);
                 end
-                fifo_rd_ptr <= fifo_rd_ptr + 4'd1;
+                fifo_rd_ptr <= fifo_rd_ptr + 5'd1;
             end
             fifo_count <= fifo_count + push_en - (fifo_rd_en && fifo_count != 0);
         end
@@ -196,7 +203,7 @@ module scheduler_tb;
     integer init_count = 0;
     integer busy = 0;
 
-    assign job_ready = (busy == 0);
+    assign job_ready = (busy == 0) && (cycle >= stall_until);
 
     // the restart ends when the detector's writes and the window clear are both done
     assign init_done = detector_done & window_cleared;
@@ -232,20 +239,155 @@ module scheduler_tb;
     // records: prefilter commands in order
     always @(posedge clk) begin
         if (pf_valid && pf_ready) begin
-            if (expect_pf[pf_count][63] === 1'b1 || {pf_channel, pf_instant, pf_data} !== expect_pf[pf_count][58:0]) begin
+            if (expect_pf[pf_count][63] === 1'b1 || {pf_zero, pf_channel, pf_instant, pf_data} !== expect_pf[pf_count][59:0]) begin
                 errors = errors + 1;
                 if (errors < 10) begin
-                    $display("scheduler_tb: record %0d is %h, expected %h", pf_count, {pf_channel, pf_instant, pf_data}, expect_pf[pf_count][58:0]);
+                    $display("scheduler_tb: record %0d is %h, expected %h", pf_count, {pf_zero, pf_channel, pf_instant, pf_data}, expect_pf[pf_count][59:0]);
                 end
             end
             pf_count = pf_count + 1;
         end
     end
 
-    // jobs in order; the tracker reads the symbol's five window words late in its slot
+    // ingress protocol, followed from the FIFO head and the prefilter port.
+    // The bench opens its own instant at a marker taken once the restart is
+    // over, and closes it at channel 95.
+    wire    head_valid = !fifo_rd_empty;
+    wire    head_mark  = fifo_rd_data[48];
+    wire    head_tag   = fifo_rd_data[49];
+    wire    pop        = fifo_rd_en && head_valid;
+    reg     in_run = 1'b0;
+    reg     in_instant = 1'b0;
+    reg     holding = 1'b0;
+    reg     send_due;
+    integer markers = 0;
+    integer strays = 0;
+    integer fills = 0;
+    integer hold_cycles = 0;
+    integer protocol_errors = 0;
+    integer done_index = 0;
+    integer due_count = 0;
+    integer jobs_taken = 0;
+    integer pending_now;
+
+    task protocol_error;
+        input [8*40-1:0] what;
+        begin
+            errors = errors + 1;
+            protocol_errors = protocol_errors + 1;
+            if (protocol_errors < 10) begin
+                $display("scheduler_tb: %0s at %0t", what, $time);
+            end
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (restart || fifo_rd_down) begin
+            in_run     = 1'b0;
+            in_instant = 1'b0;
+            holding    = 1'b0;
+            done_index = 0;
+            due_count  = 0;
+            jobs_taken = 0;
+        end else begin
+            // job count against the jobs made due and taken so far
+            pending_now = due_count - jobs_taken - job_valid;
+            if (dp_rst_n && dut.pending !== pending_now) begin
+                protocol_error("job count off");
+                if (protocol_errors < 10) begin
+                    $display("scheduler_tb: job count %0d, expected %0d", dut.pending, pending_now);
+                end
+            end
+
+            // a record goes to the prefilter whenever an instant is open and
+            // the count is below the hold
+            send_due = in_run && in_instant && head_valid && !holding;
+            if (pf_valid !== send_due) begin
+                protocol_error(send_due ? "record held back" : "record sent out of turn");
+            end
+            if (pf_valid && pf_zero !== head_mark) begin
+                protocol_error("zero record without a marker");
+            end
+            if (in_run && head_valid && !in_instant && !pop) begin
+                protocol_error(head_mark ? "marker not taken at once" : "stray record not dropped at once");
+            end
+            if (in_instant && pop !== (pf_valid && pf_ready && !head_mark)) begin
+                protocol_error("FIFO read inside an instant");
+            end
+            if (holding && in_instant && head_valid) begin
+                hold_cycles = hold_cycles + 1;
+            end
+
+            if (pop && !in_instant && head_mark && (in_run || (head_tag && !init_busy))) begin
+                in_run     = 1'b1;
+                in_instant = 1'b1;
+                markers    = markers + 1;
+            end else if (pop && in_run && !in_instant) begin
+                strays = strays + 1;
+            end
+            if (pf_valid && pf_ready) begin
+                fills = fills + pf_zero;
+                if (pf_channel == 7'd95) begin
+                    in_instant = 1'b0;
+                end
+            end
+
+            // a done record makes a job due in the channel's own instant
+            // phase, from the fifth instant on
+            if (in_run && pf_done) begin
+                if (done_index / 96 >= 4 && (done_index % 4) == (done_index / 96) % 4) begin
+                    due_count = due_count + 1;
+                end
+                done_index = done_index + 1;
+            end
+            if (job_valid && job_ready) begin
+                jobs_taken = jobs_taken + 1;
+            end
+            holding = (pending_now >= HOLD_LEVEL);
+        end
+    end
+
+    // a head that is never taken ends the run
+    integer head_wait = 0;
+
+    always @(posedge clk) begin
+        if (!head_valid || pop) begin
+            head_wait <= 0;
+        end else begin
+            head_wait <= head_wait + 1;
+        end
+        if (head_wait == 200000) begin
+            $display("scheduler_tb: FAIL (FIFO head not taken for %0d cycles, %0d records, %0d jobs)", head_wait, pf_count, job_count);
+            $finish;
+        end
+    end
+
+    // jobs in order; the tracker reads the symbol's five window words late in its
+    // slot, or with +tracker_reads a cycle after the tracker's own cycles 0, 1,
+    // 13, 25 and 37
+    integer    tracker_reads = 0;
+
+    function integer read_offset;
+        input integer step;
+        begin
+            if (tracker_reads == 0) begin
+                read_offset = 140 + step;
+            end else begin
+                case (step)
+                    0:       read_offset = 1;
+                    1:       read_offset = 2;
+                    2:       read_offset = 14;
+                    3:       read_offset = 26;
+                    default: read_offset = 38;
+                endcase
+            end
+        end
+    endfunction
+
     wire [33:0] job_fields = {job_channel, job_round, job_first, job_odd, job_parity, job_monitor,
                               job_base, job_emit_valid, job_emit_same_slot, job_emit_slot_start};
     integer    read_at = -1;
+    integer    read_base = 0;
     integer    read_job = 0;
     integer    read_step = 0;
     reg [6:0]  read_channel;
@@ -267,7 +409,8 @@ module scheduler_tb;
                              expect_jobs[job_count][33:27], expect_jobs[job_count][26:11], expect_jobs[job_count][10:0]);
                 end
             end
-            read_at      <= cycle + 140;
+            read_at      <= cycle + read_offset(0);
+            read_base    <= cycle;
             read_job     <= job_count;
             read_step    <= 0;
             read_channel <= job_channel;
@@ -284,6 +427,7 @@ module scheduler_tb;
             check_d1       <= 1'b1;
             check_index_d1 <= 5 * read_job + read_step;
             read_step      <= read_step + 1;
+            read_at        <= read_base + read_offset(read_step + 1);
             if (read_step == 4) begin
                 read_at <= -1;
             end
@@ -317,6 +461,7 @@ module scheduler_tb;
         $readmemh("sc_words.hex", expect_words);
         $readmemh("sc_rounds.hex", expect_rounds);
         $readmemh("sc_restarts.hex", expect_restarts);
+        $readmemh("sc_protocol.hex", expect_protocol);
         if ($value$plusargs("period=%d", period)) begin
             $display("scheduler_tb: instant period %0d cycles", period);
         end
@@ -328,6 +473,10 @@ module scheduler_tb;
         end
         if ($value$plusargs("detector_init=%d", detector_init)) begin
             $display("scheduler_tb: detector restart writes in %0d cycles", detector_init);
+        end
+        if ($test$plusargs("tracker_reads")) begin
+            tracker_reads = 1;
+            $display("scheduler_tb: window words read at the tracker's cycles");
         end
         restart_cycles = (detector_init > CLEAR_CYCLES) ? detector_init : CLEAR_CYCLES;
 
@@ -343,7 +492,7 @@ module scheduler_tb;
         while (command[99:96] != 4'd0) begin
             case (command[99:96])
                 4'd1, 4'd7: begin
-                    while (fifo_count >= 16 || cycle < last_push + spacing ||
+                    while (fifo_count >= FIFO_DEPTH || cycle < last_push + spacing ||
                            (command[99:96] == 4'd1 && command[48] && cycle < last_frame + period)) begin
                         @(posedge clk);
                         #1;
@@ -395,6 +544,9 @@ module scheduler_tb;
                     fifo_rd_down = 1'b0;
                     last_frame = -1000000;
                 end
+                4'd8: begin
+                    stall_until = cycle + command[31:0];
+                end
                 default: begin
                     errors = errors + 1;
                     $display("scheduler_tb: unknown command %h", command);
@@ -430,8 +582,19 @@ module scheduler_tb;
             errors = errors + 1;
             $display("scheduler_tb: queue reached its depth");
         end
+        if (markers != expect_protocol[0] || strays != expect_protocol[1] || fills != expect_protocol[2]) begin
+            errors = errors + 1;
+            $display("scheduler_tb: %0d markers, %0d strays, %0d zero records, expected %0d, %0d and %0d",
+                     markers, strays, fills, expect_protocol[0], expect_protocol[1], expect_protocol[2]);
+        end
+        if (expect_protocol[3] != 0 && (hold_cycles == 0 || pending_max < HOLD_LEVEL)) begin
+            errors = errors + 1;
+            $display("scheduler_tb: the detector stall did not bring the job count to the hold");
+        end
 
         $display("FIGURE queue_max %0d", pending_max);
+        $display("scheduler_tb: %0d markers, %0d strays, %0d zero records, %0d cycles on hold",
+                 markers, strays, fills, hold_cycles);
         $display("scheduler_tb: %0d jobs accepted with more waiting", back_to_back);
         $display("FIGURE channel_symbol_cycles %0d", symbol_cycles);
         $display("scheduler_tb: %0d records, %0d jobs, %0d window words, %0d restarts in %0d cycles, %0d cycles",

@@ -2,9 +2,10 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/ports"
+build=${1:-$root/build/ports}
 lib="$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 cd "$root"
 
 # count name top parameters files...
@@ -19,6 +20,7 @@ count() {
 count reset_ctrl reset_ctrl "" rtl/reset_ctrl.v rtl/reset_sync.v rtl/sync_cell.v
 count port_ingress port_ingress "" rtl/port_ingress.v rtl/sync_cell.v
 count ingress_fifo cdc_fifo "chparam -set WIDTH 50 -set ADDR_BITS 4 cdc_fifo;" rtl/cdc_fifo.v rtl/sync_cell.v
+count ingress_queue ingress_queue "chparam -set WIDTH 50 -set ADDR_BITS 4 ingress_queue;" rtl/ingress_queue.v
 count egress_fifo cdc_fifo "chparam -set WIDTH 34 -set ADDR_BITS 2 cdc_fifo;" rtl/cdc_fifo.v rtl/sync_cell.v
 count softbit_fifo softbit_fifo "" rtl/softbit_fifo.v
 count port_egress port_egress "" rtl/port_egress.v

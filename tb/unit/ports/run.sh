@@ -61,22 +61,37 @@ if compile port_ingress tb_port_ingress $here/tb_port_ingress.v rtl/port_ingress
 fi
 
 # the crossing with the plain synchronizer and with one that lands bits a
-# cycle late at random, in both clock ratios
-fifo_ingress="-P tb_cdc_fifo.ADDR_BITS=4 -P tb_cdc_fifo.WR_HALF=17.36 -P tb_cdc_fifo.RD_HALF=4.34"
+# cycle late at random, in both clock ratios; the ingress FIFO with its
+# queue as the core builds it, and alone at 16 and 32 entries
+fifo_ingress="-P tb_cdc_fifo.ADDR_BITS=4 -P tb_cdc_fifo.QUEUE_BITS=4 -P tb_cdc_fifo.WR_HALF=17.36 -P tb_cdc_fifo.RD_HALF=4.34"
+fifo_ingress_16="-P tb_cdc_fifo.ADDR_BITS=4 -P tb_cdc_fifo.WR_HALF=17.36 -P tb_cdc_fifo.RD_HALF=4.34"
+fifo_ingress_32="-P tb_cdc_fifo.ADDR_BITS=5 -P tb_cdc_fifo.WR_HALF=17.36 -P tb_cdc_fifo.RD_HALF=4.34"
 fifo_egress="-P tb_cdc_fifo.ADDR_BITS=2 -P tb_cdc_fifo.WR_HALF=4.34 -P tb_cdc_fifo.RD_HALF=17.36"
-if compile cdc_ingress tb_cdc_fifo $fifo_ingress $here/tb_cdc_fifo.v rtl/cdc_fifo.v rtl/sync_cell.v; then
+fifo_files="$here/tb_cdc_fifo.v rtl/cdc_fifo.v rtl/ingress_queue.v"
+if compile cdc_ingress tb_cdc_fifo $fifo_ingress $fifo_files rtl/sync_cell.v; then
     run cdc_ingress tb_cdc_fifo
     run_faulty cdc_ingress tb_cdc_fifo
 fi
-if compile cdc_egress tb_cdc_fifo $fifo_egress $here/tb_cdc_fifo.v rtl/cdc_fifo.v rtl/sync_cell.v; then
+if compile cdc_ingress_16 tb_cdc_fifo $fifo_ingress_16 $fifo_files rtl/sync_cell.v; then
+    run cdc_ingress_16 tb_cdc_fifo
+fi
+if compile cdc_ingress_32 tb_cdc_fifo $fifo_ingress_32 $fifo_files rtl/sync_cell.v; then
+    run cdc_ingress_32 tb_cdc_fifo
+fi
+if compile cdc_egress tb_cdc_fifo $fifo_egress $fifo_files rtl/sync_cell.v; then
     run cdc_egress tb_cdc_fifo
 fi
-if compile cdc_ingress_jitter tb_cdc_fifo $fifo_ingress $here/tb_cdc_fifo.v rtl/cdc_fifo.v $here/sync_cell_jitter.v; then
+if compile cdc_ingress_jitter tb_cdc_fifo $fifo_ingress $fifo_files $here/sync_cell_jitter.v; then
     for seed in 1 2 3 4; do
         run cdc_ingress_jitter tb_cdc_fifo +seed=$seed
     done
 fi
-if compile cdc_egress_jitter tb_cdc_fifo $fifo_egress $here/tb_cdc_fifo.v rtl/cdc_fifo.v $here/sync_cell_jitter.v; then
+if compile cdc_ingress_16_jitter tb_cdc_fifo $fifo_ingress_16 $fifo_files $here/sync_cell_jitter.v; then
+    for seed in 1 2 3 4; do
+        run cdc_ingress_16_jitter tb_cdc_fifo +seed=$seed
+    done
+fi
+if compile cdc_egress_jitter tb_cdc_fifo $fifo_egress $fifo_files $here/sync_cell_jitter.v; then
     for seed in 1 2 3 4; do
         run cdc_egress_jitter tb_cdc_fifo +seed=$seed
     done

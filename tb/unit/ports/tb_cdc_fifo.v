@@ -1,10 +1,13 @@
 `timescale 1ns/1ps
 module tb_cdc_fifo;
 
-    parameter WIDTH     = 24;
-    parameter ADDR_BITS = 4;
+    parameter WIDTH      = 24;
+    parameter ADDR_BITS  = 4;
+    parameter QUEUE_BITS = 0;
     parameter real WR_HALF = 17.36;
     parameter real RD_HALF = 4.34;
+
+    localparam DEPTH = (1 << ADDR_BITS) + (QUEUE_BITS > 0 ? 1 << QUEUE_BITS : 0);
 
     reg              wr_clk = 1'b0;
     reg              rd_clk = 1'b0;
@@ -18,6 +21,9 @@ module tb_cdc_fifo;
     wire [WIDTH-1:0] rd_data;
     wire             rd_empty;
     wire             rd_down;
+    wire             fifo_rd_en;
+    wire [WIDTH-1:0] fifo_rd_data;
+    wire             fifo_rd_empty;
 
     cdc_fifo #(
         .WIDTH     (WIDTH),
@@ -31,11 +37,35 @@ module tb_cdc_fifo;
         .wr_down  (wr_down),
         .rd_clk   (rd_clk),
         .rd_rst_n (rd_rst_n),
-        .rd_en    (rd_en),
-        .rd_data  (rd_data),
-        .rd_empty (rd_empty),
+        .rd_en    (fifo_rd_en),
+        .rd_data  (fifo_rd_data),
+        .rd_empty (fifo_rd_empty),
         .rd_down  (rd_down)
     );
+
+    // the ingress queue behind the crossing FIFO, as horsefly_core builds it
+    generate
+        if (QUEUE_BITS > 0) begin : g_queue
+            ingress_queue #(
+                .WIDTH     (WIDTH),
+                .ADDR_BITS (QUEUE_BITS)
+            ) u_queue (
+                .clk          (rd_clk),
+                .rst_n        (rd_rst_n),
+                .down         (rd_down),
+                .source_rd_en (fifo_rd_en),
+                .source_data  (fifo_rd_data),
+                .source_empty (fifo_rd_empty),
+                .rd_en        (rd_en),
+                .rd_data      (rd_data),
+                .rd_empty     (rd_empty)
+            );
+        end else begin : g_direct
+            assign fifo_rd_en = rd_en;
+            assign rd_data    = fifo_rd_data;
+            assign rd_empty   = fifo_rd_empty;
+        end
+    endgenerate
 
     // unrelated clocks with a slow drift
     real wr_half;
@@ -136,6 +166,7 @@ module tb_cdc_fifo;
     integer round;
     integer hold;
     integer wait_time;
+    integer held;
 
     initial begin
         if ($value$plusargs("seed=%d", seed)) begin
@@ -147,7 +178,10 @@ module tb_cdc_fifo;
         #(37);
         rd_rst_n = 1'b1;
 
+        // the reader stops in one round in four, so that resets also meet
+        // words held on the read side
         for (round = 0; round < 300; round = round + 1) begin
+            reading = ($random(seed) & 3) != 0;
             wait_time = 200 + ($random(seed) & 1023);
             #(wait_time);
             // the request must outlast the far synchronizer
@@ -180,6 +214,19 @@ module tb_cdc_fifo;
             endcase
         end
 
+        // with the reader stopped the writer must fill exactly the depth and
+        // then see full, and the reader must take every word in order after it
+        reading = 1'b1;
+        #(2000);
+        reading = 1'b0;
+        #((4 * DEPTH + 40) * 2.2 * WR_HALF + 20 * RD_HALF);
+        held = next_seq - 1 - last_read;
+        if (wr_full !== 1'b1 || held != DEPTH) begin
+            $display("ERROR: %0d words held with the reader stopped, full %b, depth %0d", held, wr_full, DEPTH);
+            errors = errors + 1;
+        end
+        reading = 1'b1;
+
         // drain
         #(2000);
         writing = 1'b0;
@@ -192,8 +239,8 @@ module tb_cdc_fifo;
             $display("ERROR: too little traffic, %0d sessions, %0d reads", sessions, reads);
             errors = errors + 1;
         end
-        $display("cdc_fifo ADDR_BITS=%0d: %0d writes, %0d reads, %0d sessions, %0d first-cycle writes",
-                 ADDR_BITS, writes, reads, sessions, first_writes);
+        $display("cdc_fifo ADDR_BITS=%0d QUEUE_BITS=%0d: %0d writes, %0d reads, %0d sessions, %0d first-cycle writes, %0d words held when full",
+                 ADDR_BITS, QUEUE_BITS, writes, reads, sessions, first_writes, held);
         if (errors == 0) begin
             $display("PASS tb_cdc_fifo");
         end else begin

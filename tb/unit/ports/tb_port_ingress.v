@@ -51,26 +51,46 @@ module tb_port_ingress;
     integer exp_dropped = 0;
     integer gaps = 1;
 
-    // expected records
+    // expected FIFO words, markers and records
     reg  [49:0] expected [0:4095];
     integer     head = 0;
     integer     tail = 0;
     integer     written = 0;
+    integer     markers = 0;
 
     always @(posedge port_clk) begin
         if (fifo_wr_en && !fifo_wr_full) begin
             written = written + 1;
+            markers = markers + fifo_wr_data[48];
             if (head == tail) begin
-                $display("ERROR: unexpected record %h at %0t", fifo_wr_data, $time);
+                $display("ERROR: unexpected word %h at %0t", fifo_wr_data, $time);
                 errors = errors + 1;
             end else begin
                 if (fifo_wr_data !== expected[head % 4096]) begin
-                    $display("ERROR: record %h, expected %h at %0t", fifo_wr_data, expected[head % 4096], $time);
+                    $display("ERROR: word %h, expected %h at %0t", fifo_wr_data, expected[head % 4096], $time);
                     errors = errors + 1;
                 end
                 head = head + 1;
             end
         end
+    end
+
+    // a marker goes out in the cycle after its frame byte reaches the pins,
+    // and a record in the cycle after its last byte
+    reg frame_byte_q = 1'b0;
+    reg data_byte_q = 1'b0;
+
+    always @(posedge port_clk) begin
+        if (fifo_wr_en && (fifo_wr_data[48] ? !frame_byte_q : !data_byte_q)) begin
+            $display("ERROR: %0s written without its byte at %0t", fifo_wr_data[48] ? "marker" : "record", $time);
+            errors = errors + 1;
+        end
+        if (fifo_wr_en && frame_byte_q && !fifo_wr_data[48]) begin
+            $display("ERROR: record %h written for a frame byte at %0t", fifo_wr_data, $time);
+            errors = errors + 1;
+        end
+        frame_byte_q <= rx_valid && rx_frame;
+        data_byte_q  <= rx_valid && !rx_frame;
     end
 
     function integer bits_set;
@@ -148,26 +168,35 @@ module tb_port_ingress;
         end
     endtask
 
-    task expect_record;
-        input integer instant;
-        input integer channel;
-        input         tag;
+    task expect_word;
+        input [49:0] word;
         begin
-            expected[tail % 4096] = {tag, channel == 0, record_value(instant, channel)};
+            expected[tail % 4096] = word;
             tail = tail + 1;
         end
     endtask
 
-    // the zero record of an instant cut inside channel 0's record
-    task expect_hollow;
+    task expect_marker;
         input tag;
         begin
-            expected[tail % 4096] = {tag, 1'b1, 48'd0};
-            tail = tail + 1;
+            expect_word({tag, 1'b1, 48'd0});
         end
     endtask
 
-    // bytes of one instant from byte first to byte last - 1; records written
+    // records of channels first to last - 1
+    task expect_records;
+        input integer instant;
+        input integer first;
+        input integer last;
+        integer c;
+        begin
+            for (c = first; c < last; c = c + 1) begin
+                expect_word({2'b00, record_value(instant, c)});
+            end
+        end
+    endtask
+
+    // bytes of one instant from byte first to byte last - 1; words expected
     // only where told
     task send_bytes;
         input integer instant;
@@ -184,11 +213,9 @@ module tb_port_ingress;
     task send_instant;
         input integer instant;
         input         tag;
-        integer c;
         begin
-            for (c = 0; c < 96; c = c + 1) begin
-                expect_record(instant, c, (c == 0) & tag);
-            end
+            expect_marker(tag);
+            expect_records(instant, 0, 96);
             send_bytes(instant, 0, 576);
         end
     endtask
@@ -198,16 +225,29 @@ module tb_port_ingress;
         input integer delay;
         input integer instant;
         input         tag;
-        integer c;
         begin
-            for (c = 0; c < 96; c = c + 1) begin
-                expect_record(instant, c, (c == 0) & tag);
-            end
+            expect_marker(tag);
+            expect_records(instant, 0, 96);
             idle(delay - 1);
             rx_valid = 1'b1;
             rx_frame = 1'b1;
             rx_data  = byte_value(instant, 0, 0);
             send_bytes(instant, 1, 576);
+        end
+    endtask
+
+    // bytes first to last - 1 against a full FIFO, which fills once the
+    // write of the byte before is done and frees two cycles after the last
+    task send_bytes_full;
+        input integer instant;
+        input integer first;
+        input integer last;
+        begin
+            idle(1);
+            fifo_wr_full = 1'b1;
+            send_bytes(instant, first, last);
+            idle(2);
+            fifo_wr_full = 1'b0;
         end
     endtask
 
@@ -283,11 +323,11 @@ module tb_port_ingress;
                 errors = errors + 1;
             end
             if (head != tail) begin
-                $display("ERROR: %0s: %0d records missing", name, tail - head);
+                $display("ERROR: %0s: %0d words missing", name, tail - head);
                 errors = errors + 1;
                 head = tail;
             end
-            $display("%0s: errors %0d dropped %0d records %0d", name, exp_errors, exp_dropped, written);
+            $display("%0s: errors %0d dropped %0d words %0d markers %0d", name, exp_errors, exp_dropped, written, markers);
         end
     endtask
 
@@ -314,19 +354,17 @@ module tb_port_ingress;
         send_instant(2, 1'b0);
         check("assembly");
 
-        // rx_frame inside a record cuts the instant, and a cut inside
-        // channel 0's record leaves a zero record for channel 0
-        for (i = 0; i < 2; i = i + 1) begin
-            expect_record(3, i, 1'b0);
-        end
+        // rx_frame inside a record cuts the instant
+        expect_marker(1'b0);
+        expect_records(3, 0, 2);
         send_bytes(3, 0, 15);
         exp_errors  = exp_errors + 1;
         exp_dropped = exp_dropped + 3;
-        expect_hollow(1'b0);
+        expect_marker(1'b0);
         send_bytes(4, 0, 2);
         exp_errors  = exp_errors + 1;
         exp_dropped = exp_dropped + 2;
-        expect_hollow(1'b0);
+        expect_marker(1'b0);
         send_bytes(40, 0, 1);
         exp_errors  = exp_errors + 1;
         exp_dropped = exp_dropped + 1;
@@ -342,33 +380,71 @@ module tb_port_ingress;
         send_instant(6, 1'b0);
         check("overrun");
 
-        // a record that meets a full FIFO is lost whole
-        for (i = 0; i < 96; i = i + 1) begin
-            if (i != 2) begin
-                expect_record(7, i, 1'b0);
-            end
-        end
+        // a record that meets a full FIFO is lost, and so is the rest of its
+        // instant although the FIFO has room again
+        expect_marker(1'b0);
+        expect_records(7, 0, 2);
         send_bytes(7, 0, 17);
-        fifo_wr_full = 1'b1;
-        send_bytes(7, 17, 18);
-        idle(2);
-        fifo_wr_full = 1'b0;
+        send_bytes_full(7, 17, 18);
         send_bytes(7, 18, 576);
-        exp_dropped = exp_dropped + 6;
+        exp_dropped = exp_dropped + 6 * 94;
+        send_instant(8, 1'b0);
         check("fifo full");
+
+        // a marker that meets a full FIFO loses its whole instant
+        send_bytes_full(130, 0, 1);
+        send_bytes(130, 1, 576);
+        exp_dropped = exp_dropped + 576;
+        send_instant(131, 1'b0);
+
+        // the last record of an instant
+        expect_marker(1'b0);
+        expect_records(132, 0, 95);
+        send_bytes(132, 0, 575);
+        send_bytes_full(132, 575, 576);
+        exp_dropped = exp_dropped + 6;
+        send_instant(133, 1'b0);
+
+        // a full FIFO that no write meets loses nothing
+        expect_marker(1'b0);
+        expect_records(134, 0, 96);
+        send_bytes(134, 0, 7);
+        send_bytes_full(134, 7, 10);
+        send_bytes(134, 10, 576);
+        check("fifo full at a marker");
+
+        // a spilled instant cut by the next frame byte, once with room for
+        // its marker and once without
+        expect_marker(1'b0);
+        expect_records(135, 0, 3);
+        send_bytes(135, 0, 18);
+        send_bytes_full(135, 18, 24);
+        send_bytes(135, 24, 40);
+        exp_errors  = exp_errors + 1;
+        exp_dropped = exp_dropped + 6 + 12 + 4;
+        expect_marker(1'b0);
+        expect_records(136, 0, 1);
+        send_bytes(136, 0, 6);
+        send_bytes_full(136, 6, 12);
+        send_bytes(136, 12, 15);
+        send_bytes_full(137, 0, 1);
+        send_bytes(137, 1, 576);
+        exp_errors  = exp_errors + 1;
+        exp_dropped = exp_dropped + 6 + 3 + 576;
+        send_instant(138, 1'b0);
+        check("spill and cut");
 
         // FIFO down in mid-record: partial record and everything up to the
         // next rx_frame are dropped
-        for (i = 0; i < 10; i = i + 1) begin
-            expect_record(8, i, 1'b0);
-        end
-        send_bytes(8, 0, 62);
+        expect_marker(1'b0);
+        expect_records(9, 0, 10);
+        send_bytes(9, 0, 62);
         fifo_wr_down = 1'b1;
-        send_bytes(8, 62, 100);
+        send_bytes(9, 62, 100);
         fifo_wr_down = 1'b0;
-        send_bytes(8, 100, 576);
+        send_bytes(9, 100, 576);
         exp_dropped = exp_dropped + 576 - 60;
-        send_instant(9, 1'b0);
+        send_instant(10, 1'b0);
         check("fifo down");
 
         // slot tags: first accepted, then every fourth instant only
@@ -388,12 +464,12 @@ module tb_port_ingress;
         send_instant(18, 1'b1);
         check("slot tags");
 
-        // a tag stays with its instant when channel 0's record is cut
+        // a tag stays with its marker when the instant is cut
         send_instant(19, 1'b0);
         send_instant(20, 1'b0);
         send_instant(21, 1'b0);
         slot_edge;
-        expect_hollow(1'b1);
+        expect_marker(1'b1);
         send_bytes(22, 0, 4);
         exp_errors  = exp_errors + 1;
         exp_dropped = exp_dropped + 4;
@@ -418,8 +494,13 @@ module tb_port_ingress;
         send_instant(29, 1'b1);
         check("tag with a refused byte");
 
-        // a tag is lost with its instant when the FIFO goes down in it
+        // the marker takes the tag before the FIFO goes down in its instant,
+        // and the down state clears the tag phase
+        send_instant(33, 1'b0);
+        send_instant(34, 1'b0);
+        send_instant(35, 1'b0);
         slot_edge;
+        expect_marker(1'b1);
         send_bytes(30, 0, 3);
         fifo_wr_down = 1'b1;
         send_bytes(30, 3, 10);
@@ -431,10 +512,23 @@ module tb_port_ingress;
         send_instant(32, 1'b1);
         check("tag in fifo down");
 
+        // a tag is lost with a marker that meets a full FIFO, and the tag
+        // phase counts written markers only
+        restart_tags(140);
+        send_instant(141, 1'b0);
+        send_instant(142, 1'b0);
+        slot_edge;
+        send_bytes_full(143, 0, 1);
+        send_bytes(143, 1, 576);
+        exp_dropped = exp_dropped + 576;
+        send_instant(144, 1'b0);
+        slot_edge;
+        send_instant(145, 1'b1);
+        check("tag on a lost marker");
+
         // port soft reset: the counters keep counting
-        for (i = 0; i < 3; i = i + 1) begin
-            expect_record(23, i, 1'b0);
-        end
+        expect_marker(1'b0);
+        expect_records(23, 0, 3);
         send_bytes(23, 0, 22);
         pp_rst_n = 1'b0;
         send_bytes(23, 22, 40);
@@ -522,7 +616,7 @@ module tb_port_ingress;
         restart_tags(90);
         for (i = 1; i < 6; i = i + 1) begin
             slot_edge;
-            expect_hollow(1'b0);
+            expect_marker(1'b0);
             send_bytes(90 + i, 0, i);
             exp_errors  = exp_errors + 2;
             exp_dropped = exp_dropped + i;
@@ -534,7 +628,7 @@ module tb_port_ingress;
         restart_tags(100);
         for (i = 0; i < 4; i = i + 1) begin
             slot_edge;
-            expect_hollow(i == 3);
+            expect_marker(i == 3);
             send_bytes(101 + i, 0, 2 + i);
             exp_errors  = exp_errors + 1 + (i < 3);
             exp_dropped = exp_dropped + 2 + i;
@@ -548,11 +642,10 @@ module tb_port_ingress;
         // cuts on consecutive cycles
         slot_edge;
         for (i = 0; i < 4; i = i + 1) begin
-            expect_hollow(1'b0);
+            expect_marker(1'b0);
         end
-        for (i = 0; i < 96; i = i + 1) begin
-            expect_record(115, i, 1'b0);
-        end
+        expect_marker(1'b0);
+        expect_records(115, 0, 96);
         drive_byte(byte_value(111, 0, 0), 1'b1);
         drive_byte(byte_value(111, 0, 1), 1'b0);
         for (i = 112; i < 116; i = i + 1) begin
@@ -576,11 +669,10 @@ module tb_port_ingress;
 
         // two cuts, one ignored tag
         slot_edge;
-        expect_hollow(1'b0);
+        expect_marker(1'b0);
         send_bytes(117, 0, 5);
-        for (i = 0; i < 3; i = i + 1) begin
-            expect_record(118, i, 1'b0);
-        end
+        expect_marker(1'b0);
+        expect_records(118, 0, 3);
         send_bytes(118, 0, 21);
         send_instant(119, 1'b0);
         exp_errors  = exp_errors + 3;
@@ -588,10 +680,9 @@ module tb_port_ingress;
 
         // tag cut on the second byte
         slot_edge;
-        expect_hollow(1'b0);
-        for (i = 0; i < 96; i = i + 1) begin
-            expect_record(121, i, 1'b0);
-        end
+        expect_marker(1'b0);
+        expect_marker(1'b0);
+        expect_records(121, 0, 96);
         drive_byte(byte_value(120, 0, 0), 1'b1);
         drive_byte(byte_value(121, 0, 0), 1'b1);
         send_bytes(121, 1, 576);
@@ -606,9 +697,7 @@ module tb_port_ingress;
         // saturation; each frame byte cuts the instant of the one before
         gaps = 0;
         for (i = 0; i < 65600; i = i + 1) begin
-            if (i > 0) begin
-                expect_hollow(1'b0);
-            end
+            expect_marker(1'b0);
             send_byte(8'h00, 1'b1);
         end
         exp_errors  = 65535;
