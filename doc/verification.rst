@@ -566,6 +566,17 @@ Checks beside the testbench
      - a wrong figure; the RTL of revision 1.2.4, on which case cutrow
        stops on the scheduler's assertion at LANES 3 and loses records at
        LANES 6
+   * - ``tests/bunching/run.sh``
+     - 272 patterns of frame bytes bunched as far as the rule on frame
+       bytes allows (``interface.rst``, Board port input), at LANES 3, 4
+       and 6, with every soft bit against the model, FRAME_ERRORS and
+       RX_DROPPED exact, and the ingress backlog and the job count probed
+       inside the design (``tests/bunching/README.rst``); CI runs 46 of the
+       patterns
+     - the RTL of revision 1.2.4, on which 748 of the 792 runs of the
+       patterns without the drift kind failed (full crossing FIFO, the
+       job-count assertion, soft bits); the generator stops on frame bytes
+       that break the rule
    * - ``tests/xcheck/run.sh``
      - a four-state Icarus simulation in which sb_valid, sb_slot, irq and
        spi_miso must be known on every port_clk edge after rst_n
