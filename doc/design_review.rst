@@ -384,13 +384,25 @@ unit simulations of the prefilter, the board port and the whole chip.
        the ingress FIFO fills at every LANES. With odd instants 624 cycles
        late, four instants then complete within about 4,600 cycles, and at
        LANES 3 and 4 the job count reaches 63 and wraps. With four frame
-       bytes records are lost at the full FIFO. Release 1.2 wraps the count
-       too when four instants in a row are cut after whole records.
+       bytes records are lost at the full FIFO, and every later record of
+       that instant is taken as another channel. Four instants cut after
+       202, 3, 1 and 495 bytes, with frame bytes at port_clk cycles 0,
+       1,200, 3,599 and 3,600, lose records at LANES 4 and 6 and wrap the
+       count at LANES 3 and 4, although each instant keeps to its own 1,200
+       cycles. Release 1.2 wraps the count too when four instants in a row
+       are cut after whole records.
      - high
-     - None in this database. The scheduler must stop taking the ingress
-       head while the job queue is near full, so that an excess is lost
-       and counted at the FIFO rather than in the queue.
-     - Open (``integration.rst``, Known weaknesses)
+     - Revision 1.2.5. Every frame byte writes a marker into the ingress
+       FIFO, and the scheduler completes the cut instant with zero records
+       as soon as the marker reaches it, so no completion waits for a later
+       instant. The 16-record crossing FIFO is followed by a 16-record
+       queue in core_clk. The job count has seven bits, and from 120 the
+       scheduler leaves records in the queue. A record that meets a full
+       FIFO is dropped with the rest of its instant, so none is taken as
+       another channel. The bound on frame bytes is stated in
+       ``interface.rst``, Board port input.
+     - framing (case cutrow), ``tests/lanes/run.sh`` (case cutrow at
+       LANES 3 and 6), ``tests/bunching/run.sh``
    * - B2
      - A misaligned tag on an instant cut inside channel 0's record gives
        the cut and the ignored tag in one port_clk cycle, and FRAME_ERRORS

@@ -850,8 +850,8 @@ The chip is brought up as follows:
 #. Send the record stream, 576 bytes per instant with rx_frame on the first.
    Raise slot_sync at least four port_clk cycles before the frame byte of
    the first instant of a slot, and hold it high for three cycles or more.
-   Records are dropped until a record with the slot tag and the frame flag
-   arrives after the restart, and STATUS[7] is set once a tag is accepted.
+   Records are dropped until an instant with the slot tag arrives after the
+   restart, and STATUS[7] is set once a tag is accepted.
    Mode changes take effect at an accepted tag.
 #. Take soft bits with sb_ready.
    Round t carries symbol t - 19 of every channel, so the first 19 rounds
@@ -1624,8 +1624,8 @@ round, and the clock slew at the typical corner is 111.5 ps.
 Known weaknesses
 ----------------
 
-Revision 1.2.4 has the following known weaknesses, those of 1.1, 1.2,
-1.2.1, 1.2.2 and 1.2.3 included:
+Revision 1.2.5 has the following known weaknesses, those of 1.1, 1.2,
+1.2.1, 1.2.2, 1.2.3 and 1.2.4 included:
 
 .. list-table::
    :header-rows: 1
@@ -1633,16 +1633,14 @@ Revision 1.2.4 has the following known weaknesses, those of 1.1, 1.2,
    * - weakness
      - figures
      - source
-   * - repeated cut instants
-     - rx_frame held high over three or more bytes cuts an instant inside
-       channel 0's record at every byte after the first, and each cut
-       instant is completed with 96 zero records. Two such instants fill
-       the 16-record ingress FIFO, and with instants arriving early the job
-       count of the scheduler can reach 63 and wrap at LANES 3 and 4, after
-       which the soft-bit stream runs 64 channel-symbols behind until the
-       next restart. With three or more such instants records are lost at
-       the full FIFO. Four instants in a row cut after whole records wrap
-       the count in release 1.2 too. A datapath soft reset recovers.
+   * - job count at the hold
+     - Only frame bytes denser than the rule of ``interface.rst``, Board
+       port input, can bring the scheduler's job count to 120, where the
+       scheduler leaves records in the ingress queue. At that count the
+       oldest window word of a phase-3 channel is overwritten 18 core_clk
+       cycles after its job is taken. The tracker reads it in the job's
+       first cycle, so the soft bits hold, with no margin
+       (``tb/unit/front/run.sh``, hold run).
      - ``design_review.rst``, B1
    * - BIST start that clears CTRL[0]
      - CTRL = 0x0004 written while CTRL reads 0x0001 starts BIST as the

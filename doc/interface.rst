@@ -136,6 +136,19 @@ Components are 12-bit two's complement, antenna A first.
 An instant is 96 records (576 bytes) in channel order, and rx_frame is high
 with its first byte and with no other byte.
 
+Instants come at 24 ksps, one frame byte per 1,200 port_clk cycles on
+average.
+A frame byte may come early or late, but no n x 1,200 consecutive port_clk
+cycles (n = 1, 2, ...) may hold more than n + 1 frame bytes.
+This holds whenever each instant's frame byte falls inside its own window
+of 1,200 cycles, the windows following each other, wherever in its window
+the frame byte falls and however many bytes follow it.
+Under this rule no record is lost at the ingress FIFO.
+Denser frame bytes can fill it, and a record that finds it full is dropped
+with the rest of its instant and counted in RX_DROPPED.
+That instant is then completed with zero records, so no later record is
+taken as another channel's.
+
 Framing errors are counted in FRAME_ERRORS, one for each cut instant, one
 for each run of bytes dropped after the 576th, and one for each ignored
 tag:
@@ -281,10 +294,12 @@ Every register is reset by rst_n only.
      - RO
      - 0
      - rx bytes that reach the ingress FIFO in no record, saturating.
-       These are the bytes refused in a reset, six for each record lost at a
-       full ingress FIFO, the partial record of a cut instant, the bytes
-       after the 576th and the bytes before the first rx_frame after a
-       reset. Each of them also sets IRQ_STATUS[1].
+       These are the bytes refused in a reset, six for each record that
+       finds the ingress FIFO full and for each later record of its instant
+       (every record when the instant's marker finds it full), the partial
+       record of a cut instant, the bytes after the 576th and the bytes
+       before the first rx_frame after a reset. Each of them also sets
+       IRQ_STATUS[1].
    * - 0x07
      - OVERFLOW_ROUNDS
      - RO

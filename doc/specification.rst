@@ -33,8 +33,9 @@ Signal flow
 -----------
 
 1. The board port assembles six-byte records in the port_clk domain and
-   writes them, with a frame flag and a slot tag, into the 16-deep ingress
-   clock-crossing FIFO.
+   writes each instant's records, behind a marker that carries the slot
+   tag, into the 16-deep ingress clock-crossing FIFO, which a 16-record
+   queue in core_clk drains.
 2. The prefilter (core_clk) adds each record into the channel's sample
    window with one read-modify-write per tap, and writes the newest tap.
 3. The scheduler counts instants from the slot tag and queues each
@@ -57,8 +58,9 @@ An instant is one sample time of all 96 channels (24 ksps, 41.67 us).
 The board sends one record per channel per instant, channel 0 first.
 Four instants make one symbol period (6 ksym/s).
 
-The first record of an instant carries the slot tag when slot_sync rose
-before it (``interface.rst``).
+Every frame byte writes a marker into the ingress FIFO ahead of its
+instant's records, and the marker carries the slot tag when slot_sync rose
+before that frame byte (``interface.rst``).
 Instants are numbered from the tagged instant that starts processing after
 a restart (absolute instant a = 0).
 A tag is accepted only on an instant whose number since the last accepted
@@ -66,9 +68,9 @@ tag is a multiple of four.
 A tag on any other instant is ignored and counted as a framing error.
 A tag belongs to the instant whose frame byte followed it, even when that
 instant is later cut short.
-An instant cut inside channel 0's record is written into the ingress FIFO
-as a zero record for channel 0 with the instant's tag, so the core
-completes it like any other cut instant.
+When a marker reaches the scheduler, the instant before it is completed
+with zero records for the channels that it lacks, so a cut instant is
+complete once the next frame byte has crossed, however few bytes follow.
 A tag whose frame byte is refused while the ingress FIFO is down is lost
 with that instant.
 
@@ -94,8 +96,8 @@ During a restart:
   u_survivor1 (initial values below), the three macros side by side over
   their 512 addresses, in 512 core_clk cycles (4.4 us);
 * the three window macros are cleared to 0 in the same cycles;
-* records are dropped until the writes are done and a record with the slot
-  tag and the frame flag arrives;
+* records are dropped until the writes are done and a marker with the slot
+  tag arrives;
 * the soft-bit FIFO and the egress FIFO are emptied;
 * the round counter restarts at 0, so rounds 0 to 18 emit erasures.
 
@@ -127,19 +129,33 @@ The write of tap 4 takes four (accept, sum, copy, write), and each
 read-modify-write takes three (sum, copy, write), because the read for the
 next tap is issued while the current tap is summed and its word arrives two
 cycles later.
-A zero record changes only tap 4, which it writes with zero data two cycles
+A zero record, which the scheduler sends (pf_zero) to complete a cut
+instant, changes only tap 4, which it writes with zero data two cycles
 after it is accepted.
+A record whose data happen to be zero takes the full 16 cycles.
 126 channels take 2,016 of the 4,800 core_clk cycles of an instant.
 At the full port rate a record arrives every six port_clk cycles (24
 core_clk cycles), so the prefilter keeps pace with the port and records do
-not accumulate in the ingress FIFO.
-A cut instant is completed with up to 96 zero records in 192 cycles, while
-at most eight records of the next instant can arrive.
-The write side sees the reads about four port_clk cycles late, so the
-16-record ingress FIFO holds at most nine records after one cut instant.
-Cut instants in a row, as from rx_frame held high over three or more bytes,
-can fill it and overrun the job queue (``integration.rst``, Known
-weaknesses).
+not accumulate.
+
+A cut instant is completed with up to 96 zero records in 192 cycles once
+the next marker reaches the scheduler.
+Under the rule on frame bytes (``interface.rst``, Board port input) the
+first and the last of any three frame bytes lie at least 1,200 port_clk
+cycles apart, so at most two instants are completed together, with up to
+192 zero records in 384 core_clk cycles (96 port_clk cycles).
+Meanwhile the next instant can deliver 16 records at the full rate, and the
+two markers wait as well.
+The 16-record crossing FIFO and the 16-record queue in core_clk behind it
+hold 32 records together, and the largest backlog in
+``tests/bunching/run.sh`` is 17.
+The jobs of an instant fall due between its frame byte and the next one,
+so the job count peaks after the two completions and the next instant,
+at about 72 - 2,304 / (cycles per channel-symbol): 60, 57 and 51 at LANES
+3, 4 and 6, as measured in the same test.
+The count has seven bits, and from 120 the scheduler leaves records in the
+queue, so completions never pass the count.
+
 The read word is registered in the prefilter before the adder, and each
 window macro has its own write-data register, because the three macros lie
 up to 2.4 mm apart in the middle strip (run 05 missed setup by 0.84 ns on
