@@ -4,7 +4,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=${DETECTOR_BUILD:-$root/build/detector/unit}
+out=${1:-${DETECTOR_BUILD:-$root/build/detector/unit}}
 mkdir -p "$out"
 cd "$root"
 
