@@ -147,22 +147,42 @@ step estimate {
 }
 
 # clock buffers over the fanout limit of 8
-# Each such net is split into groups of neighbouring loads, each behind a new buffer of the
-# tree's own size. Antenna diodes count as capacitance, not as fanout, and stay on the net.
+# The sign-off counts antenna diodes as fanout too (run 17: clkbuf_leaf_4_core_clk_core drove
+# five loads and four diodes). Diodes stay on the net, and the tree's dummy loads (clkload*)
+# are removed first. Any net still over the limit is split into groups of neighbouring loads,
+# each behind a new buffer of the tree's own size.
 step clock_fanout {
     set split 0
+    set unloaded 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
             continue
         }
         set loads {}
+        set dummies {}
+        set diodes 0
         foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+                incr diodes
+            } elseif {[string match clkload* [$inst getName]]} {
+                lappend dummies $inst
+            } else {
                 lassign [$iterm getAvgXY] -> x y
                 lappend loads [list $x $y [$iterm getName]]
             }
         }
-        if {[llength $loads] <= 8} {
+        while {[llength $loads] + [llength $dummies] + $diodes > 8 && [llength $dummies] > 0} {
+            set dummy [lindex $dummies end]
+            set dummies [lrange $dummies 0 end-1]
+            puts "eco: [$dummy getName] removed from [$net getName]"
+            odb::dbInst_destroy $dummy
+            incr unloaded
+        }
+        if {[llength $loads] + [llength $dummies] + $diodes <= 8} {
             continue
         }
         set xs [lmap load $loads { lindex $load 0 }]
@@ -190,7 +210,7 @@ step clock_fanout {
         puts "eco: [$net getName] drove [llength $loads] loads, now $groups buffers"
         incr split
     }
-    puts "eco: $split clock nets split"
+    puts "eco: $unloaded dummy clock loads removed, $split clock nets split"
 }
 
 # register clock pins far from their tree buffer
