@@ -932,7 +932,7 @@ SCE to scan_en.
 This is done in the database before the grid is built, because the tool's
 scan_replace crashes on this kit once the grid exists.
 After global placement, ``flow/scan_stitch.tcl`` builds the eight chains
-of revision 1.2, each of at most ceil(N / 8) flops (723 for N = 5,781):
+of revision 1.2, each of at most ceil(N / 8) flops (825 for N = 6,594):
 
 .. list-table::
    :header-rows: 1
@@ -941,7 +941,7 @@ of revision 1.2, each of at most ceil(N / 8) flops (723 for N = 5,781):
      - flops
      - order
    * - 6
-     - the lowest 723 port_clk flops
+     - the lowest 825 port_clk flops
      - serpentine over 40 um rows, from the side of the chain's pads
    * - 7
      - the other port_clk flops, then the lowest strip of core_clk flops
@@ -966,8 +966,8 @@ AND gate with scan_en, so scan_out rests low outside shift and needs no
 timing in the other modes.
 The tie cells that held scan_out low in the RTL are removed.
 
-On the final netlist of revision 1.2.3 (run 15 after three ECO rounds)
-``tests/scan/run.sh`` shifts through all eight chains, 5,781 flops in all,
+On the final netlist of revision 1.2.5 (run 17 after three ECO rounds)
+``tests/scan/run.sh`` shifts through all eight chains, 6,594 flops in all,
 in each of its five skews of the clock pads:
 
 .. list-table::
@@ -977,35 +977,29 @@ in each of its five skews of the clock pads:
      - pads
      - segments in shift order
      - flops
-   * - 0
+   * - 0, 1, 3
      - east
      - core_clk
-     - 722
-   * - 1, 3
-     - east
-     - core_clk
-     - 723 each
+     - 824 each
    * - 2
      - east
-     - spi_sck 59, core_clk 663
-     - 722
-   * - 4
+     - spi_sck 59, core_clk 765
+     - 824
+   * - 4, 5
      - west
      - core_clk
-     - 722
-   * - 5
-     - west
-     - core_clk
-     - 723
+     - 824 each
    * - 6
      - west
      - port_clk
-     - 723
+     - 825
    * - 7
      - west
-     - port_clk 273, core_clk 450
-     - 723
+     - port_clk 171, core_clk 654
+     - 825
 
+Revision 1.2.4 (run 16) had 5,781 flops, 722 or 723 in each chain, and the
+ingress queue of 1.2.5 added the 813 others, all of them core_clk.
 Release 1.2 (run 11) had 5,664 flops, 708 in every chain, with the spi_sck
 flops at the start of chain 1.
 
@@ -1043,11 +1037,11 @@ rst_n therefore resets every flop directly in test mode and must be held
 high while patterns shift and capture.
 scan_out is low whenever scan_en is 0.
 
-The longest chain sets the shift length, 720 cycles per pattern, with the
+The longest chain sets the shift length, 825 cycles per pattern, with the
 unload of each pattern overlapped with the load of the next.
-At 25 MHz a pattern takes 28.8 us of shift, plus its capture cycle, against
-993 cycles (39.7 us) in revisions 1.0 and 1.1, 273 cycles or 27% fewer, and
-708 cycles (28.3 us) in release 1.2.
+At 25 MHz a pattern takes 33.0 us of shift, plus its capture cycle, against
+993 cycles (39.7 us) in revisions 1.0 and 1.1 and 708 cycles (28.3 us) in
+release 1.2.
 The three clock pads must be driven from one tester edge. The lockup latches
 hold the two boundaries for any skew between the clock trees well beyond
 that, but the 2 ns at the pads is what the shift timing of the sign-off

@@ -813,8 +813,8 @@ Every flop is a scan flop, and the flops are stitched into eight chains on
 the placed database. A pattern load takes as many shift cycles as the longest
 chain holds, so the chains are balanced across the three clock domains. With
 N scan flops, every chain holds at most ceil(N / 8) flops plus 1%, rounded
-down. For the 5,781 flops of the netlist that bound is 723 + 7 = 730, and
-every chain holds 722 or 723.
+down. For the 6,594 flops of the netlist that bound is 825 + 8 = 833, and
+every chain holds 824 or 825.
 
 The rules for a chain are:
 
@@ -830,8 +830,8 @@ The rules for a chain are:
   stage. The pair is kept together when the strips are cut, so no chain and
   no segment ends on a first stage.
 
-The port_clk flops sit in the south of the core. The lowest 723 of them form
-chain 6, and the other 273 start chain 7, which then takes the lowest strip
+The port_clk flops sit in the south of the core. The lowest 825 of them form
+chain 6, and the other 171 start chain 7, which then takes the lowest strip
 of core_clk flops. The remaining core_clk flops are cut by height into the
 strips of chains 0 (lowest) to 5, and the 59 spi_sck flops start the chain
 whose strip they sit in.
@@ -843,36 +843,28 @@ whose strip they sit in.
      - pads
      - segments in shift order
      - flops
-   * - 0
+   * - 0, 1, 3
      - east
      - core_clk
-     - 722
-   * - 1, 3
-     - east
-     - core_clk
-     - 723 each
+     - 824 each
    * - 2
      - east
-     - spi_sck 59, lockup latch, core_clk 663
-     - 722
-   * - 4
+     - spi_sck 59, lockup latch, core_clk 765
+     - 824
+   * - 4, 5
      - west
      - core_clk
-     - 722
-   * - 5
-     - west
-     - core_clk
-     - 723
+     - 824 each
    * - 6
      - west
      - port_clk
-     - 723
+     - 825
    * - 7
      - west
-     - port_clk 273, lockup latch, core_clk 450
-     - 723
+     - port_clk 171, lockup latch, core_clk 654
+     - 825
 
-A pattern load takes 723 shift cycles (28.92 us at 25 MHz), against the 993 of
+A pattern load takes 825 shift cycles (33.0 us at 25 MHz), against the 993 of
 release 1.1, whose chains each held one domain. ``flow/scan_stitch.tcl``
 prints the chains as it builds them, and ``constraints/ports.sdc`` names the
 clocks of each chain's first and last flops, which the stitching checks.

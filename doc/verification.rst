@@ -522,6 +522,13 @@ These are not exercised by any run:
 * saturation of the counters
 * slot_sync timing at its limits (four cycles before a frame byte)
 * SPI frames closer than 300 ns, which the interface does not allow
+* frame bytes denser than the rule of ``interface.rst``, Board port input,
+  at the top level: the spill of an instant at a full ingress FIFO is
+  checked in the port unit bench only, and the scheduler's hold in the
+  scheduler unit bench only
+* the watch of case cuts' counters (watch_cuts) reads the player's
+  instant count before the player, started in the same fork, has reset it;
+  this relies on the simulator running the player first, as Verilator does
 
 Checks beside the testbench
 ---------------------------
