@@ -134,6 +134,50 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# clock loads: the input pins as {x y name} and the number of antenna diodes among them
+proc clock_loads {net} {
+    set loads {}
+    set diodes 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+            incr diodes
+        } else {
+            lassign [$iterm getAvgXY] -> x y
+            lappend loads [list $x $y [$iterm getName]]
+        }
+    }
+    return [list $loads $diodes]
+}
+
+# dummy clock loads over the fanout limit
+# The sign-off counts antenna diodes as fanout (run 17: clkbuf_leaf_4_core_clk_core drove two
+# flops, two macro pins, the dummy load clkload4 and four diodes). The tree's dummy loads
+# (clkload*) on such a net are removed until it is within 8. This comes ahead of the estimate,
+# since the resizer's parasitics go out of step with a cell removed behind its back (EST-0104).
+step clock_dummies {
+    set unloaded 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        lassign [clock_loads $net] loads diodes
+        set count [expr {[llength $loads] + $diodes}]
+        foreach load $loads {
+            set inst [[$block findITerm [lindex $load 2]] getInst]
+            if {$count > 8 && [string match clkload* [$inst getName]]} {
+                puts "eco: [$inst getName] removed from [$net getName]"
+                odb::dbInst_destroy $inst
+                incr count -1
+                incr unloaded
+            }
+        }
+    }
+    puts "eco: $unloaded dummy clock loads removed"
+}
+
 # The resizer keeps its own parasitics source, which read_spef leaves unset: without one it
 # would size changed nets by wire load. Placement estimates give it that source, and the
 # sign-off parasitics are then read again over them for every unchanged net. Estimates from
@@ -147,42 +191,16 @@ step estimate {
 }
 
 # clock buffers over the fanout limit of 8
-# The sign-off counts antenna diodes as fanout too (run 17: clkbuf_leaf_4_core_clk_core drove
-# five loads and four diodes). Diodes stay on the net, and the tree's dummy loads (clkload*)
-# are removed first. Any net still over the limit is split into groups of neighbouring loads,
-# each behind a new buffer of the tree's own size.
+# Each such net is split into groups of neighbouring loads, each behind a new buffer of the
+# tree's own size. The antenna diodes stay on the net and count against the limit.
 step clock_fanout {
     set split 0
-    set unloaded 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
             continue
         }
-        set loads {}
-        set dummies {}
-        set diodes 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-                incr diodes
-            } elseif {[string match clkload* [$inst getName]]} {
-                lappend dummies $inst
-            } else {
-                lassign [$iterm getAvgXY] -> x y
-                lappend loads [list $x $y [$iterm getName]]
-            }
-        }
-        while {[llength $loads] + [llength $dummies] + $diodes > 8 && [llength $dummies] > 0} {
-            set dummy [lindex $dummies end]
-            set dummies [lrange $dummies 0 end-1]
-            puts "eco: [$dummy getName] removed from [$net getName]"
-            odb::dbInst_destroy $dummy
-            incr unloaded
-        }
-        if {[llength $loads] + [llength $dummies] + $diodes <= 8} {
+        lassign [clock_loads $net] loads diodes
+        if {[llength $loads] + $diodes <= 8} {
             continue
         }
         set xs [lmap load $loads { lindex $load 0 }]
@@ -210,7 +228,7 @@ step clock_fanout {
         puts "eco: [$net getName] drove [llength $loads] loads, now $groups buffers"
         incr split
     }
-    puts "eco: $unloaded dummy clock loads removed, $split clock nets split"
+    puts "eco: $split clock nets split"
 }
 
 # register clock pins far from their tree buffer
