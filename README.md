@@ -679,7 +679,7 @@ check of this project (its configuration is `signoff/horsefly_rx.toml`).
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | model checks, case agreement, unit benches, LANES cycle counts, four-state reset check, the own checks' and the fill script's self-tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its checks, the floorplan check and `signoff run --early` |
+| `make ci` | model checks, case agreement, unit benches, LANES cycle counts and case cutrow at LANES 3 and 6, 46 patterns of the bunching stress test, four-state reset check, the own checks' and the fill script's self-tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its checks, the floorplan check and `signoff run --early` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds` | the flow to that stage in `build/flow/`, `gds` through the three ECO rounds; a stage reruns when the content of its inputs changes |
 | `make check-floorplan`, `make early` | the floorplan check and the early sign-off on the placed database |
 | `scripts/check_clocks DB SDC [SLOW.spef FAST.spef]` | insertion delay per clock pad |
@@ -698,6 +698,7 @@ check of this project (its configuration is `signoff/horsefly_rx.toml`).
 | `make signoff [RECORD=1 \| RELEASE=1]` | the flow and the ECO rounds to the sealed and filled GDS, the whole `signoff run` (`--record` renews runs/signoff.csv; `--release` applies the release bars against that record, so it is a separate, later run) and the project's own checks, on `eco3` |
 | `tests/checks/run.sh`, `tests/fill/run.sh` | the own checks and the fill script, each shown failing on bad inputs |
 | `openroad -python -exit tests/checks/spoil_layers.py DB OUT` | a copy of a routed database with one signal segment moved to TopMetal2, on which `scripts/check_layers` must fail |
+| `tests/bunching/run.sh` | the whole chip at LANES 3, 4 and 6 under frame bytes bunched as far as the port rule allows (272 patterns, about 6 minutes on eight cores), with every soft bit against the model and the ingress backlog and job count probed; `tests/bunching/README.rst` gives its variables |
 | `tests/scan/run.sh [NETLIST]` | shift simulation through the eight scan chains of the final netlist, with the three clock pads driven from one tester edge in five skews (2 ns apart either way) |
 | `tests/scan/self_test.sh [NETLIST]` | the shift simulation on a copy of the netlist with its lockup latches bypassed, which must fail and name each such chain |
 | `scripts/check_chains DATABASE` | the chain rule on a placed database: length bound, at most two domains, a lockup latch on the launching flop's clock net at each boundary (part of the floorplan check) |
@@ -716,7 +717,7 @@ check of this project (its configuration is `signoff/horsefly_rx.toml`).
 | `rtl/` | Verilog, one module per file; `horsefly_rx.v` is the pad ring, `horsefly_core.v` the core |
 | `tb/` | top-level testbench, unit benches, pending test items |
 | `model/` | reference model, stimulus generator, case writer |
-| `tests/` | generated cases, LANES cycle-count bench, four-state reset check, scan shift simulation |
+| `tests/` | generated cases, LANES bench, bunching stress test, four-state reset check, scan shift simulation |
 | `constraints/` | SDC by mode, arranged by clock and interface |
 | `flow/` | ORFS configuration and Tcl hooks |
 | `scripts/` | flow checks, floorplan, clock and trunk checks, stamps, layout picture, CI checks |
