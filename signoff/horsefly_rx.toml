@@ -110,8 +110,8 @@ reason = "slot_sync is an asynchronous pin, taken into port_clk by a two-flop sy
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_egress_fifo.rd_gray", "u_core.u_egress_fifo.wr_gray", "u_core.u_egress_fifo.wr_bin[2]", "u_core.u_ingress_fifo.rd_gray", "u_core.u_ingress_fifo.wr_gray", "u_core.u_ingress_fifo.rd_bin[4]", "u_core.u_ingress_fifo.wr_bin[4]"]
-reason = "Gray-coded FIFO pointers; the top bit of each binary pointer equals its Gray top bit and synthesis merged the two, keeping the egress write one as wr_bin[2] and both ingress ones as rd_bin[4] and wr_bin[4]"
+from = ["u_core.u_egress_fifo.rd_gray", "u_core.u_egress_fifo.wr_gray", "u_core.u_egress_fifo.wr_bin[2]", "u_core.u_ingress_fifo.rd_gray", "u_core.u_ingress_fifo.wr_gray", "u_core.u_ingress_fifo.wr_bin[4]"]
+reason = "Gray-coded FIFO pointers; the top bit of each binary pointer equals its Gray top bit, and synthesis merges the two where both drive the same logic, keeping the egress write one as wr_bin[2] and the ingress write one as wr_bin[4]"
 
 [[crossing]]
 scheme = "synchroniser"
