@@ -283,9 +283,24 @@ Area is the flow's design area (cells and macros) and its share of the core.
      - 0 router, drc and lvs pass; TopMetal2 under the kit's Magic rules
        pass
      - 815,321 cells (54.98% with macros)
+   * - 17 (revision 1.2.5)
+     - 095ef6c, ECO stage of 33e6b5c
+     - 4
+     - synthesis to the sealed GDS of variant eco3 (the ECO stage run
+       again from the routed database after an EST-0104 stop), sign-off
+       with crossings failed on one stale name; whole sign-off run with
+       record at 46626c9: SIGNOFF PASS
+     - +0.016 (sign-off)
+     - 0.000
+     - +0.073
+     - 0
+     - 0 router, drc and lvs pass; extra DRC rules and TopMetal2 under the
+       kit's Magic rules pass
+     - 913,090 cells (57.84% with macros)
 
 Records: ``run01.rst``, ``run02.rst``, ``run03.rst``, ``run05.rst``,
 ``run06.rst``, ``run07.rst``, ``run08.rst``, ``closure.rst``, ``release_1_0.rst``,
 ``run09.rst``, ``run10.rst``, ``release_1_1.rst``, ``run11.rst``, ``release_1_2.rst``,
-``run12.rst``, ``run13.rst``, ``run14.rst``, ``run15.rst``, ``run16.rst``.
+``run12.rst``, ``run13.rst``, ``run14.rst``, ``run15.rst``, ``run16.rst``,
+``run17.rst``.
 Run 04 built clock trees on run 03 and is described in ``run05.rst``.
