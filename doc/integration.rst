@@ -8,6 +8,30 @@ synthesis, floorplan, power grid, scan insertion and placement.
 Pins and timing at the pins are specified in ``interface.rst``, the
 floorplan regions and the modes in ``specification.rst``.
 
+Revision 1.2.5
+--------------
+
+Revision 1.2.5 repairs the board port for cut instants in a row and is laid
+out again from synthesis (run 17, ``runs/run17.rst``).
+The pins, pads, outline, bonding table, macros, clocks, modes and power grid
+are those of 1.2.4.
+A host sees the following changes:
+
+* every frame byte completes the instant that it cuts at once, and no
+  record is lost while the frame bytes keep to the rule of
+  ``interface.rst``, Board port input (no n x 1,200 port_clk cycles with
+  more than n + 1 frame bytes);
+* beyond that rule, a record that meets the full ingress FIFO is dropped
+  with the rest of its instant and counted in RX_DROPPED, and no later
+  record is taken as another channel;
+* a record whose data happen to be zero takes the prefilter's 16 cycles, as
+  any other record.
+
+The ingress queue adds 813 core_clk flops, so the scan chains hold 824 or
+825 flops (Scan below), and utilization is 57.84% of the core.
+Setup at slow is +0.016 ns and hold at fast +0.073 ns, worst of the four
+modes, and the workload takes 51.96 mW (run 17).
+
 Revision 1.2.4
 --------------
 

@@ -12,20 +12,23 @@ buffers; 32,100 in release 1.0) and eight SRAM macros,
 flat inside a 64-pad ring, built with OpenROAD-flow-scripts and the Tcl hooks
 in `flow/`.
 
-![The final database of revision 1.2.4 (run 16 after three ECO rounds)](runs/pictures/run16_eco3.png)
+![The final database of revision 1.2.5 (run 17 after three ECO rounds)](runs/pictures/run17_eco3.png)
 
-The head of this repository is **revision 1.2.4**, which sets the core
-ring's TopMetal2 sides 5 um apart for the kit's rule TM2.bR, 3 um apart in
-every earlier database (Revision 1.2.4 below); its RTL is that of revision
-1.2.3, which repairs the SPI target of revision 1.2.2, where a frame cut by
-rst_n was taken as a new one (Revision 1.2.3 below).
+The head of this repository is **revision 1.2.5**, which repairs the
+board port for cut instants in a row: records were lost at the full ingress
+FIFO, later records were taken as the wrong channels, and the scheduler's
+job count wrapped (Revision 1.2.5 below).
+Revision 1.2.4 set the core ring's TopMetal2 sides 5 um apart for the kit's
+rule TM2.bR, 3 um apart in every earlier database, and its run 16 stays in
+`runs/run16.rst`; revision 1.2.3 repaired the SPI target of revision 1.2.2,
+where a frame cut by rst_n was taken as a new one (Revision 1.2.3 below).
 Revision 1.2.2 repaired two defects of revision 1.2.1 at the board port,
 and its run 14 stays in `runs/run14.rst`; revision 1.2.1 repaired five
 defects of release 1.2 (`runs/run13.rst`).
-The database of 1.2.4 is run 16, laid out from the floorplan with three
-ECO rounds and signed off at commit f3b0e1e with SIGNOFF PASS and all
-eleven own checks passing; it is not a release. Run 15 (revision 1.2.3,
-a40e521) stays in `runs/run15.rst`.
+The database of 1.2.5 is run 17, laid out from synthesis with three ECO
+rounds and signed off at commit 46626c9 with SIGNOFF PASS (29 checks) and all eleven own checks passing; it is not a
+release. Runs 16 (revision 1.2.4, f3b0e1e) and 15 (revision 1.2.3,
+a40e521) stay in `runs/run16.rst` and `runs/run15.rst`.
 Three releases stand in this repository, all signed off and released.
 **Release 1.2** is commit fd0b42c (Release 1.2 below): it balances the
 eight scan chains across the three clock domains, 708 flops each with a
@@ -53,33 +56,33 @@ The outline of 1.0 stays: core 2.50 x 1.368 mm, die 3.22 x 2.088 mm
 fills 54.56% of it.
 Every figure below names its release or run; the release 1.1 figures come
 from its release run and equal run 10's, the release 1.2 figures from its
-release run, equal to run 11's, and the revision 1.2.4 figures from run
-16's recorded sign-off (`runs/run16.rst`, `runs/signoff.csv`).
+release run, equal to run 11's, and the revision 1.2.5 figures from run
+17's recorded sign-off (`runs/run17.rst`, `runs/signoff.csv`).
 
-| target | specification | release 1.0 (closure run, d532a26) | release 1.1 (release run of e6f516f, the database of run 10) | release 1.2 (release run of 7069c1e, the database of run 11) | revision 1.2.4 (run 16, f3b0e1e) |
+| target | specification | release 1.0 (closure run, d532a26) | release 1.1 (release run of e6f516f, the database of run 10) | release 1.2 (release run of 7069c1e, the database of run 11) | revision 1.2.5 (run 17, 46626c9) |
 |---|---|---|---|---|---|
 | core_clk | 115.2 MHz (8.68 ns) | setup +0.206 ns at slow_1p08V_125C, worst of the four modes | setup +0.263 ns at slow_1p08V_125C, worst of the four modes | setup +0.213 ns at slow_1p08V_125C, worst of the four modes | setup +0.016 ns at slow_1p08V_125C, worst of the four modes (func, capture and mbist) |
-| hold | no negative slack | +0.094 ns at fast_1p32V_m40C | +0.101 ns at fast_1p32V_m40C | +0.100 ns at fast_1p32V_m40C; shift boundaries +18.0 ns | +0.101 ns at fast_1p32V_m40C; shift boundaries +15.5 ns setup, +17.8 ns hold |
+| hold | no negative slack | +0.094 ns at fast_1p32V_m40C | +0.101 ns at fast_1p32V_m40C | +0.100 ns at fast_1p32V_m40C; shift boundaries +18.0 ns | +0.073 ns at fast_1p32V_m40C; shift boundaries +15.1 ns setup, +18.1 ns hold |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | no pin over |
-| clock slew | at most 150 ps | 111.5 ps at typ_1p20V_25C | 69.4 ps at typ_1p20V_25C | 55.8 ps at typ_1p20V_25C | 63.1 ps at typ_1p20V_25C |
+| clock slew | at most 150 ps | 111.5 ps at typ_1p20V_25C | 69.4 ps at typ_1p20V_25C | 55.8 ps at typ_1p20V_25C | 75.5 ps at typ_1p20V_25C |
 | channel capacity | 96 channels or more | 126 (152 cycles per channel-symbol) | 126 (152 cycles per channel-symbol) | 126 (152 cycles per channel-symbol) | 126 (152 cycles per channel-symbol) |
-| cells | about 32,000; 1.1 about 1,500 to 3,000 more | 32,130 without buffers (41,039 with) at RTL freeze | 36,367 without buffers (46,558 with) at RTL freeze 1.1, 4,237 more | 36,367 without buffers at RTL freeze 1.1, the same netlist | 47,291 at synthesis as the sign-off counts them, run 15's netlist |
-| bench | every run passes | 12 of 12 runs, 33.0 s | 12 of 12 runs, 31.8 s in the release run (47 s in run 10's, 19 s alone) | 12 of 12 runs, 31.5 s in run 11 | 12 of 12 runs, 38 s together in the recorded sign-off run |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | 99.5% of lines, 98.2% of branches | 99.5% of lines, 98.2% of branches | 99.4% of lines, 97.8% of branches |
-| mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 control | 28 of 30, 20 of 20 control; the acquisition's 12 targeted mutants all caught | 28 of 30, 20 of 20 control | 28 of 30, 20 of 20 control |
-| utilization | the outline of 52% at 1.0's RTL freeze, at most 60% | 52.38% routed, cells and macros over the core | 54.56%, +2.56 points from 52% | 54.51%, +2.51 points from 52% | 54.98%, +2.98 points from 52% |
-| insertion delay | at most 3.5 ns per clock pad | core_clk 3.234, port_clk 2.578, spi_sck 1.878 ns | core_clk 3.255, port_clk 2.521, spi_sck 1.852 ns | core_clk 3.287, port_clk 2.556, spi_sck 1.875 ns | core_clk 3.411, port_clk 2.582, spi_sck 1.868 ns |
-| power | workload over four symbol periods | 41.77 mW at typ_1p20V_25C | 44.23 mW at typ_1p20V_25C | 43.42 mW at typ_1p20V_25C | 46.10 mW at typ_1p20V_25C |
-| static IR drop | at most 1.6% | VDD 0.31%, VSS 0.22% | VDD 0.38%, VSS 0.25% | VDD 0.36%, VSS 0.23% | VDD 0.34%, VSS 0.24% |
-| EM at 1.25 x current | under 60% of the DC limit | worst 0.450 of the limit (Metal1) | worst 0.829 of the limit (Metal1) | worst 0.747 of the limit (Metal1) | worst 0.495 of the limit (Metal1) |
+| cells | about 32,000; 1.1 about 1,500 to 3,000 more | 32,130 without buffers (41,039 with) at RTL freeze | 36,367 without buffers (46,558 with) at RTL freeze 1.1, 4,237 more | 36,367 without buffers at RTL freeze 1.1, the same netlist | 50,819 at synthesis as the sign-off counts them (47,291 in run 16; the ingress queue adds 813 flops) |
+| bench | every run passes | 12 of 12 runs, 33.0 s | 12 of 12 runs, 31.8 s in the release run (47 s in run 10's, 19 s alone) | 12 of 12 runs, 31.5 s in run 11 | 12 of 12 runs, 41.6 s together in the recorded sign-off run |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | 99.5% of lines, 98.2% of branches | 99.5% of lines, 98.2% of branches | 99.3% of lines, 97.8% of branches |
+| mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 control | 28 of 30, 20 of 20 control; the acquisition's 12 targeted mutants all caught | 28 of 30, 20 of 20 control | 29 of 30, 20 of 20 control |
+| utilization | the outline of 52% at 1.0's RTL freeze, at most 60% | 52.38% routed, cells and macros over the core | 54.56%, +2.56 points from 52% | 54.51%, +2.51 points from 52% | 57.84%, +5.84 points from 52% |
+| insertion delay | at most 3.5 ns per clock pad | core_clk 3.234, port_clk 2.578, spi_sck 1.878 ns | core_clk 3.255, port_clk 2.521, spi_sck 1.852 ns | core_clk 3.287, port_clk 2.556, spi_sck 1.875 ns | core_clk 3.377, port_clk 2.710, spi_sck 1.870 ns |
+| power | workload over four symbol periods | 41.77 mW at typ_1p20V_25C | 44.23 mW at typ_1p20V_25C | 43.42 mW at typ_1p20V_25C | 51.96 mW at typ_1p20V_25C |
+| static IR drop | at most 1.6% | VDD 0.31%, VSS 0.22% | VDD 0.38%, VSS 0.25% | VDD 0.36%, VSS 0.23% | VDD 0.37%, VSS 0.28% |
+| EM at 1.25 x current | under 60% of the DC limit | worst 0.450 of the limit (Metal1) | worst 0.829 of the limit (Metal1) | worst 0.747 of the limit (Metal1) | worst 0.704 of the limit (Metal1) |
 | DRC, main rules | clean | pass on the sealed and filled GDS | pass on the sealed and filled GDS | pass on the sealed and filled GDS | pass on the sealed and filled GDS |
-| DRC, extra rules | clean | pass, 863 rules, 0 markers outside the kit's black boxes (`make drc-extra`) | pass, 863 rules, 0 markers outside the kit's black boxes (the configuration of `make drc-extra` on the release GDS) | pass, 863 rules, 0 markers outside the kit's black boxes (`make drc-extra` on run 11's GDS, equal to the release GDS but for dates) | not run on this GDS |
+| DRC, extra rules | clean | pass, 863 rules, 0 markers outside the kit's black boxes (`make drc-extra`) | pass, 863 rules, 0 markers outside the kit's black boxes (the configuration of `make drc-extra` on the release GDS) | pass, 863 rules, 0 markers outside the kit's black boxes (`make drc-extra` on run 11's GDS, equal to the release GDS but for dates) | pass, 863 rules, 0 markers outside the kit's black boxes (`make drc-extra` on run 17's GDS) |
 | TopMetal2, rule TM2.bR | the kit's rules | broken: the core ring's TopMetal2 sides 3 um apart, as `flow/pdn.tcl` drew them up to revision 1.2.3; not checked at the release | broken, the same ring | broken, the same ring | pass (`scripts/check_tm2_wide`, the kit's Magic rules) |
 | LVS | clean | pass | pass | pass | pass |
 | gate simulation | every run on both netlists | 24 of 24 items | 24 of 24 items | 24 of 24 items | 24 of 24 items |
 | equivalence, crossings | proved, listed | pass | pass | pass (crossings do not search shift mode) | pass (crossings do not search shift mode) |
-| scan | eight chains shift | all eight, 5,258 flops | all eight, 5,664 flops (chain 6: 993) | all eight, 5,664 flops, 708 per chain, five pad skews; a netlist without its lockup latches fails | all eight, 5,781 flops, 722 or 723 per chain, five pad skews; a netlist without its lockup latches fails |
-| layers | signal and clock nets on Metal1 to TopMetal1, TopMetal2 supply only | pass | pass, 49,482 routed signal and clock nets | pass | pass, 49,947 routed signal and clock nets |
+| scan | eight chains shift | all eight, 5,258 flops | all eight, 5,664 flops (chain 6: 993) | all eight, 5,664 flops, 708 per chain, five pad skews; a netlist without its lockup latches fails | all eight, 6,594 flops, 824 or 825 per chain, five pad skews; a netlist without its lockup latches fails |
+| layers | signal and clock nets on Metal1 to TopMetal1, TopMetal2 supply only | pass | pass, 49,482 routed signal and clock nets | pass | pass, 54,442 routed signal and clock nets |
 | die area | at most 6,723,360 um2 | 6,723,360 um2 | 6,723,360 um2 | 6,723,360 um2 | 6,723,360 um2 |
 | bit errors, new subscribers, uniform phases, 20 dB | at most 0.1% (1.1) | 11.8% | 0.32% (missed) | 0.32% (missed), the same RTL | as 1.2, the filter's function unchanged |
 | bursts over 10% wrong, 20 dB | at most 1 in 200 (1.1) | 43.1% | 1.2% (missed) | 1.2% (missed), the same RTL | as 1.2 |
@@ -91,6 +94,84 @@ The performance rows come from `python3 model/study.py` on 80-symbol slots,
 `doc/model.rst` (Acquisition study) and `runs/study/`.
 
 ## Status
+
+Revision 1.2.5 (cut instants in a row), closed: when the zero completions
+of several cut instants fell due together, the ingress FIFO filled while
+the next instant's records arrived at the full port rate, each record that
+found it full was lost and every later record of that instant was taken as
+another channel, and the scheduler's 6-bit job count could pass 63 and wrap,
+at LANES 3, 4 and 6, although each instant kept to its own 1,200 port_clk
+cycles (`doc/design_review.rst`, B1). An instant cut inside channel 0's
+record wrote its zero record only when the next frame byte cut it, and the
+scheduler completed a cut instant only when it met the next instant's first
+record, so the completions of three instants could wait for the same frame
+bytes. Every frame byte now writes a marker into the ingress FIFO, and the
+scheduler completes the cut instant as soon as the marker reaches it; a
+16-record queue in core_clk follows the 16-record crossing FIFO; the job
+count has seven bits, and from 120 the scheduler leaves records in the
+queue; a record that meets a full FIFO is dropped with the rest of its
+instant, so none is taken as another channel (`doc/specification.rst`,
+Prefilter). `doc/interface.rst` (Board port input) states the rule under
+which no record is lost: no n x 1,200 port_clk cycles hold more than n + 1
+frame bytes, which every instant kept inside its own window satisfies.
+Case cutrow, the issue's four cuts at port_clk cycles 0, 1,200, 3,599 and
+3,600, runs in the framing run at LANES 4 and in `tests/lanes` at LANES 3
+and 6; it checks every soft bit against the model, every round, and
+FRAME_ERRORS and RX_DROPPED (+4 and +11, the partial records only). On
+revision 1.2.4's RTL it stops on the job-count assertion at LANES 4 and 3
+and loses six records at LANES 6; on 1.2.5 it passes
+(`doc/verification.rst`, Cut instants in a row). `tests/bunching/run.sh`
+plays 272 patterns bunched as far as the rule allows, the issue's second
+timing (cuts 433, 3,159 and 30 cycles apart) among them, at LANES 3, 4 and
+6: every run passes, the ingress backlog peaks at 17 of 32 records and the
+job count at 60, 57 and 51, against the hold at 120; on 1.2.4's RTL 748 of
+792 runs fail. The stated figures hold: 152 cycles per channel-symbol and a
+capacity of 126 at LANES 4 (bench), 195 and 110 cycles at LANES 3 and 6
+(`tests/lanes`, capacities 98 and 174), bytes at the full port rate
+(backtoback), 16 and 2 prefilter cycles a record and zero record and the
+restart's 512 cycles (`tb/unit/front`). Run 17, laid out from synthesis, is
+signed off with SIGNOFF PASS (29 checks) and all eleven own checks passing (`runs/run17.rst`). Every step of
+`flow/eco.tcl` runs in each round, so no ECO script or patch is left outside
+the build.
+
+Revision 1.2.5 (documents), closed: `doc/interface.rst` (Resets) and
+`doc/integration.rst` (Power-up and reset) said that rst_n resets every
+flop; they now except the flag that holds a cut SPI frame, which only
+spi_csn high clears outside test mode. `doc/interface.rst` (Board port
+input) now says that a slot_sync rise whose frame byte comes after rst_n or
+CTRL[1] has reset the port tags nothing, so the restart waits for the next
+tag.
+
+Revision 1.2.5, open (`doc/design_review.rst`, B4;
+`doc/integration.rst`, Known weaknesses):
+- CTRL = 0x0004 written over 0x0001 starts BIST but releases the datapath
+  reset for one core_clk cycle first.
+- Setup margin at slow is +0.016 ns and hold at fast +0.073 ns (run 17; +0.016
+  and +0.101 ns in run 16). The ECO rounds repair with a margin of 0, so
+  they leave a path that meets timing as it stands.
+- Each ECO round sizes the buffers it adds on estimated wires, so a round
+  can leave a miss that only the next sign-off shows.
+- At the job count's hold (120), which only frame bytes beyond the port
+  rule reach, the oldest window word of a phase-3 channel is overwritten 18
+  core_clk cycles after its job is taken; the tracker reads it in the job's
+  first cycle, so the soft bits hold with no margin (`tb/unit/front`, hold
+  run).
+- Power is 51.96 mW on the workload against 46.10 mW in run 16, and
+  utilization 57.84% against 54.98%, under the ceiling of 60%. The ingress
+  queue's 800 storage flops run on core_clk without a clock gate; their
+  share of the power was not measured.
+- pdngen's pad straps on the south side stop 2 um short of the ring and it
+  draws none on the north side, so the core ring takes its supply from the
+  pad ring on the east and west sides alone; the sign-off's ir check
+  includes the pad ring's rails.
+- The worst EM row is 0.704 of the limit on Metal1 (it passes; 0.495 in
+  run 16).
+- The bench's twelve runs took 41.6 s together in the recorded sign-off,
+  over the 40 s that the tool advises; case cutrow adds about 1.6 s.
+- A release was not run on run 17's database (`make views` and
+  `make reports` were: every view written, `scripts/check_lvs_netlist`
+  passing on 158,699 instances and 48 ports, and 0 failing endpoints in the
+  12 timing runs, each within 10 ps of the sign-off).
 
 Revision 1.2.4 (TopMetal2 ring spacing), closed: the core ring's
 horizontal sides, on TopMetal2, stood 3 um apart over the core's width,
@@ -111,12 +192,11 @@ repository, the three releases included, was drawn by the same ring line
 of `flow/pdn.tcl` on the same outline, so it has the 3 um sides and breaks
 TM2.bR; their GDS files were not rebuilt and checked here.
 
-Revision 1.2.4, open (`doc/design_review.rst`, B1 and B4;
-`doc/integration.rst`, Known weaknesses):
-- rx_frame held high over three or more bytes cuts an instant at each byte,
-  and the zero completions fill the ingress FIFO and can wrap the
-  scheduler's job count, so the soft-bit stream runs behind until the next
-  restart; the scheduler needs back-pressure on the ingress for this.
+Revision 1.2.4, open when it was signed off, and carried into 1.2.5's
+list above but for the cut instants, closed in 1.2.5:
+- rx_frame held high over three or more bytes cut an instant at each byte,
+  and the zero completions filled the ingress FIFO and could wrap the
+  scheduler's job count.
 - CTRL = 0x0004 written over 0x0001 starts BIST but releases the datapath
   reset for one core_clk cycle first.
 - Setup margin at slow is +0.016 ns (run 16; +0.088 ns in run 15, +0.213 ns
@@ -305,9 +385,9 @@ same database (`runs/release_1_0.rst`).
 
 Open in the sign-off: nothing (there is no `signoff/pending`), for releases
 1.0, 1.1 and 1.2 and for revisions 1.2.1 (run 13), 1.2.2 (run 14), 1.2.3
-(run 15) and 1.2.4 (run 16). TM2.bR, which the sign-off does not report,
-is held by the own check `scripts/check_tm2_wide`; the earlier databases
-break it (Known weaknesses).
+(run 15), 1.2.4 (run 16) and 1.2.5 (run 17). TM2.bR, which the sign-off
+does not report, is held by the own check `scripts/check_tm2_wide`; the
+databases before 1.2.4 break it (Known weaknesses).
 The known weaknesses below stay.
 
 The specification's layer rule (signal and clock nets on Metal1 to Metal5
@@ -323,11 +403,12 @@ closure run's GDS and on release 1.1's (863 rules, clean on both).
 The DRC rows above say which rule set each figure comes from.
 
 Known weaknesses (`doc/integration.rst`, Known weaknesses):
-- Revision 1.2.4: the open items above.
+- Revision 1.2.5: the open items above.
 - TM2.bR (horsefly_rx:drc:rule/TM2.bR): the databases of releases 1.0, 1.1
   and 1.2 and of revisions 1.2.1 to 1.2.3 have the core ring's TopMetal2
   sides 3 um apart over about 2,538 um, 2 markers at (1609.92, 342.38) and
-  (1609.92, 1747.96) um; only revision 1.2.4's database keeps the rule.
+  (1609.92, 1747.96) um; only the databases of revisions 1.2.4 and 1.2.5
+  keep the rule.
 - Carrier acquisition (revision 1.1): the missed targets and the cost for
   aligned and locked starts above.
 - In releases 1.0 and 1.1 scan chain 6 (port_clk) holds 993 flops, so a
@@ -337,18 +418,22 @@ Known weaknesses (`doc/integration.rst`, Known weaknesses):
 - The worst EM row of 1.1 and 1.2 (0.829 and 0.747 of the limit) and the
   worst static drop lay where clusters of the core_clk tree's
   sg13g2_buf_16 and dummy loads sit on one follow-pin. In run 13 the worst
-  EM row was 0.463 near the east edge; in run 16 it is 0.495 on that
-  follow-pin again (0.496 in run 15, 0.643 in run 14), and the worst drops lie at the
-  core_clk tree's buffers near y = 1,010 um. The grid change stays later
-  work.
-- The bench's twelve runs took 38 s together in run 16's sign-off, 48 s in
-  run 15's (40 s in run 14's, 49 s in run 13's), around the 40 s that the
-  tool advises.
+  EM row was 0.463 near the east edge; in run 17 it is 0.704 on the VSS
+  follow-pin at (1,602, 1,021) um (0.495 in run 16, 0.496 in run 15, 0.643
+  in run 14), and the worst drops lie at the core_clk tree's buffers near
+  y = 1,010 to 1,021 um. The grid change stays later work.
+- The bench's twelve runs took 41.6 s together in run 17's sign-off, 38 s
+  in run 16's, 48 s in run 15's (40 s in run 14's, 49 s in run 13's),
+  around the 40 s that the tool advises.
 - The power-grid sizing current of the specification (100 mA) lies above the
   measured 34.7 mA per rail; the EM check uses the measured ir currents, as
   the requirement states.
 - Mutant survivors 19 and 22 of 1.1's draw (18 and 21 of 1.0's) are listed
-  with their reasons in `doc/verification.rst`.
+  with their reasons in `doc/verification.rst`. On revision 1.2.5's RTL the
+  recorded sign-off caught 29 of 30: it set mutant 19 (the prefilter's
+  done_q without a reset) aside by its rule and drew another, while CI's
+  run of the same RTL kept it as a survivor (28 of 30); survivor 20 is the
+  monitor channel's soft byte, as before.
 - The twelve bench runs took 31.8 s in release 1.1's release run, 34.7 s
   in its record run and 47 s in run 10's sign-off run on a busy machine
   (19 s with the bench check alone), around the 40 s that the sign-off tool
@@ -356,6 +441,40 @@ Known weaknesses (`doc/integration.rst`, Known weaknesses):
 - The Liberty views write the supply pins as plain inputs, and the LVS
   netlist of `make views` has not been read by an LVS tool here (the
   sign-off's lvs stands).
+
+## Revision 1.2.5
+
+Revision 1.2.5 is the RTL of commit 095ef6c, laid out from synthesis as run
+17 in the main checkout (09:55 to 13:05 UTC on 15 cores, four flow threads,
+three ECO rounds with the ECO stage of commit 33e6b5c, which ran again from
+the routed database at 12:12 after two stops of its own, `runs/run17.rst`).
+`make signoff RECORD=1` at commit 46626c9, whose flow inputs equal
+33e6b5c's but for the crossing list, signed it off (13:36 to 14:06); the
+repository holds that `runs/signoff.csv`. `signoff lock` in the main
+checkout gave LOCK PASS.
+
+| target | run 17 |
+|---|---|
+| sign-off | SIGNOFF PASS at horsefly_rx, 29 checks, the record written |
+| own checks | 11 of 11 pass: insertion delay, trunks, EM, utilization, layers, scan shift, scan latch bypass, scan boundaries, four-state reset, TopMetal2 under the kit's Magic rules, and the sign-off run itself |
+| port | a marker per frame byte, a 16-record crossing FIFO and a 16-record core_clk queue, a 7-bit job count with a hold at 120; `tests/bunching`: backlog 17 of 32, job count 60, 57 and 51 at LANES 3, 4 and 6 |
+| scan | eight chains of 824 or 825 flops (bound 833), 825 shift cycles per pattern load |
+| setup / hold | +0.016 ns at slow_1p08V_125C / +0.073 ns at fast_1p32V_m40C, worst of the four modes; shift boundaries +15.1 ns / +18.1 ns |
+| power, IR, EM | 51.96 mW; VDD 0.368%, VSS 0.282%; worst 0.704 of the EM limit |
+| DRC, LVS, gate simulation | pass, pass, 24 of 24 items; the extra DRC rules pass too (863 rules, `make drc-extra`) |
+| utilization | 57.84% of the core, ceiling 60% |
+
+For chip integration the pins, pads, outline, bonding table and power grid
+stay as 1.2.4's; the board port takes the rule on frame bytes of
+`doc/interface.rst` (Board port input), and the scan chains are longer
+(`doc/integration.rst`, Revision 1.2.5).
+
+@CI_LINE@
+
+To rebuild run 17: clone the repository at commit 46626c9 or later, make
+`build/` an empty folder (or a link to one), and run `make signoff
+RECORD=1` (about 3 h 40 min on 15 cores from synthesis through three ECO
+rounds to the sealed GDS and the sign-off, by run 17's stage times).
 
 ## Revision 1.2.4
 
