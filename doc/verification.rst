@@ -665,7 +665,10 @@ On the RTL of revision 1.2.1 (the sign-off runs of run 13) the tool
 catches 28 of 30 over all modules and 20 of 20 in control logic again.
 Its draw moved with the repair. Survivor 20 is the soft-byte change above,
 and survivor 19 is new. Revisions 1.2.2 and 1.2.3 (the sign-off runs of
-runs 14 and 15) leave the same two survivors, with 28 of 30 and 20 of 20:
+runs 14 and 15) leave the same two survivors, with 28 of 30 and 20 of 20,
+and so does CI's run on revision 1.2.5; run 17's recorded sign-off set
+mutant 19 aside by the tool's rule and drew another, which was caught (29
+of 30):
 
 .. list-table::
    :header-rows: 1

@@ -26,8 +26,8 @@ Revision 1.2.2 repaired two defects of revision 1.2.1 at the board port,
 and its run 14 stays in `runs/run14.rst`; revision 1.2.1 repaired five
 defects of release 1.2 (`runs/run13.rst`).
 The database of 1.2.5 is run 17, laid out from synthesis with three ECO
-rounds and signed off at commit 46626c9 with SIGNOFF PASS (29 checks) and all eleven own checks passing; it is not a
-release. Runs 16 (revision 1.2.4, f3b0e1e) and 15 (revision 1.2.3,
+rounds and signed off at commit 46626c9 with SIGNOFF PASS (29 checks) and
+all eleven own checks passing; it is not a release. Runs 16 (revision 1.2.4, f3b0e1e) and 15 (revision 1.2.3,
 a40e521) stay in `runs/run16.rst` and `runs/run15.rst`.
 Three releases stand in this repository, all signed off and released.
 **Release 1.2** is commit fd0b42c (Release 1.2 below): it balances the
@@ -114,15 +114,15 @@ instant, so none is taken as another channel (`doc/specification.rst`,
 Prefilter). `doc/interface.rst` (Board port input) states the rule under
 which no record is lost: no n x 1,200 port_clk cycles hold more than n + 1
 frame bytes, which every instant kept inside its own window satisfies.
-Case cutrow, the issue's four cuts at port_clk cycles 0, 1,200, 3,599 and
-3,600, runs in the framing run at LANES 4 and in `tests/lanes` at LANES 3
+Case cutrow, four cuts in a row with frame bytes at port_clk cycles 0,
+1,200, 3,599 and 3,600, runs in the framing run at LANES 4 and in `tests/lanes` at LANES 3
 and 6; it checks every soft bit against the model, every round, and
 FRAME_ERRORS and RX_DROPPED (+4 and +11, the partial records only). On
 revision 1.2.4's RTL it stops on the job-count assertion at LANES 4 and 3
 and loses six records at LANES 6; on 1.2.5 it passes
 (`doc/verification.rst`, Cut instants in a row). `tests/bunching/run.sh`
-plays 272 patterns bunched as far as the rule allows, the issue's second
-timing (cuts 433, 3,159 and 30 cycles apart) among them, at LANES 3, 4 and
+plays 272 patterns bunched as far as the rule allows, cuts whose frame
+bytes come 433, 3,159 and 30 cycles apart among them, at LANES 3, 4 and
 6: every run passes, the ingress backlog peaks at 17 of 32 records and the
 job count at 60, 57 and 51, against the hold at 120; on 1.2.4's RTL 748 of
 792 runs fail. The stated figures hold: 152 cycles per channel-symbol and a
@@ -130,9 +130,9 @@ capacity of 126 at LANES 4 (bench), 195 and 110 cycles at LANES 3 and 6
 (`tests/lanes`, capacities 98 and 174), bytes at the full port rate
 (backtoback), 16 and 2 prefilter cycles a record and zero record and the
 restart's 512 cycles (`tb/unit/front`). Run 17, laid out from synthesis, is
-signed off with SIGNOFF PASS (29 checks) and all eleven own checks passing (`runs/run17.rst`). Every step of
-`flow/eco.tcl` runs in each round, so no ECO script or patch is left outside
-the build.
+signed off with SIGNOFF PASS (29 checks) and all eleven own checks passing
+(`runs/run17.rst`). Every step of `flow/eco.tcl` runs in each round, so no
+ECO script or patch is left outside the build.
 
 Revision 1.2.5 (documents), closed: `doc/interface.rst` (Resets) and
 `doc/integration.rst` (Power-up and reset) said that rst_n resets every
@@ -469,7 +469,10 @@ stay as 1.2.4's; the board port takes the rule on frame bytes of
 `doc/interface.rst` (Board port input), and the scan chains are longer
 (`doc/integration.rst`, Revision 1.2.5).
 
-@CI_LINE@
+CI (`.ci/run` with an empty HOME, on a fresh clone of 465166c, whose inputs
+of every CI check equal this database's) passed its 15 checks in 20 minutes
+(14:08 to 14:28), beside no other run; CI's mutants run caught 28 of 30
+(see Known weaknesses).
 
 To rebuild run 17: clone the repository at commit 46626c9 or later, make
 `build/` an empty folder (or a link to one), and run `make signoff
@@ -508,7 +511,7 @@ of every CI check equal this database's) passed its 14 checks in 17 minutes
 `scripts/check_tm2_wide` at f3b0e1e, it had passed too (06:25 to 06:42,
 beside run 16's detailed routing).
 
-To rebuild run 16: clone the repository at commit f3b0e1e or later, make
+To rebuild run 16: clone the repository at commit f3b0e1e, make
 `build/` an empty folder (or a link to one), and run `make signoff
 RECORD=1` (about 2 h 20 min on 15 cores from synthesis through three ECO
 rounds to the sealed GDS and the sign-off, by run 16's stage times).
@@ -546,7 +549,7 @@ CI (`.ci/run` with an empty HOME, on a fresh clone of 5b7264a, whose inputs
 of every CI check equal this database's) passed its 14 checks in 15
 minutes (06:59 to 07:14), beside no other run.
 
-To rebuild run 15: clone the repository at commit a40e521 or later, make
+To rebuild run 15: clone the repository at commit a40e521, make
 `build/` an empty folder (or a link to one), and run `make signoff
 RECORD=1` (about 2 h 40 min on 15 cores from synthesis through three ECO
 rounds to the sealed GDS and the sign-off, by run 15's stage times).
@@ -583,7 +586,7 @@ CI (`.ci/run` with an empty HOME, on a fresh clone of a23e283, whose inputs
 of every CI check equal this database's) passed its 14 checks in 16
 minutes (02:47 to 03:03), beside no other run.
 
-To rebuild run 14: clone the repository at commit a23e283 or later, make
+To rebuild run 14: clone the repository at commit a23e283, make
 `build/` an empty folder (or a link to one), and run `make signoff
 RECORD=1` (about 2 h 10 min on 15 cores from synthesis to the sealed GDS
 and the sign-off, by run 14's stage times).
