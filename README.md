@@ -160,6 +160,11 @@ Revision 1.2.5, open (`doc/design_review.rst`, B4;
   utilization 57.84% against 54.98%, under the ceiling of 60%. The ingress
   queue's 800 storage flops run on core_clk without a clock gate; their
   share of the power was not measured.
+- Frame bytes denser than the port rule were tried at the top level by hand
+  only (`tests/bunching/README.rst`); the spill at a full ingress FIFO and
+  the hold are checked in the port and scheduler unit benches. The check of
+  case cuts' counters relies on Verilator starting the player first in its
+  fork (`doc/verification.rst`, Not covered).
 - pdngen's pad straps on the south side stop 2 um short of the ring and it
   draws none on the north side, so the core ring takes its supply from the
   pad ring on the east and west sides alone; the sign-off's ir check
